@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults they could show. A second review of the plan added C1 to C4. The
+table keeps each finding, what was done about it and the test or run that
+covers it. Run names are the testbench's runs (doc/verification.rst) and the
+project's own checks (signoff/README.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 32 slots with 32 tracks of each stream extended every frame, an
+       end-of-frame read-add-write of the sums takes about 164 cycles per
+       frame against 160, so the mask queue overflows while the frame period
+       still reads 320.
+     - serious
+     - The sum pass overlaps the next scan, so the merger is busy about 130
+       cycles per mask. A mask that meets a full queue counts in ``LOSTn``,
+       which feeds ``frames_lost``.
+     - bench ``tracks`` (24 slots); ``tests/run_tracks.sh`` at 16 and 32
+       slots
+   * - R2
+     - The first track after reset adds into unwritten sums, and a slot freed
+       at close can be reused and overwritten before the fitter reads it.
+     - serious
+     - A slot's first sum write stores. A closed slot stays allocated until
+       the fitter has taken its sums.
+     - bench ``collide`` (many closes in one frame with new emitters),
+       ``reset_core``
+   * - R3
+     - Clock gates hold off the synchronous reset, so idle units keep old or
+       unknown state through a reset.
+     - serious
+     - ``clock_gate`` ORs the domain's reset into its enable, and the minimum
+       reset length covers the gate's latency.
+     - four-state reset simulation; bench ``reset_core``, ``reset_min``
+   * - R4
+     - After ``rst_n`` alone the core runs on default thresholds while APB
+       reads back programmed ones.
+     - serious
+     - The APB side resends the whole configuration whenever either domain
+       leaves reset, and the core accepts samples only after the sweep and
+       that snapshot.
+     - bench ``reset_core``, ``reset_apb``
+   * - R5
+     - A gain step above the threshold, or floors of zero after reset, freeze
+       every floor and set every mask bit for good.
+     - serious
+     - The pulse state counts frames, and the floor averages again once the
+       count passes ``pulse_max``. The sweep writes floors at full scale.
+     - bench ``floor``
+   * - R6
+     - A chirp across DC splits into two tracks, because bins 127 and 0 lie at
+       opposite ends of a natural-order scan.
+     - serious
+     - The merger scans ``f = bin XOR 64``.
+     - bench ``workload`` and ``floor`` (chirps across DC)
+   * - R7
+     - Zeroed vote entries after reset fall inside the window, and a short
+       stamp brings stale entries back.
+     - serious
+     - Valid bits cleared by the sweep, an ageing pass, and a 31-bit stamp.
+     - bench ``votes``
+   * - R8
+     - Full-height M9 straps make every supply pin move between revisions.
+     - serious
+     - Supply pins are fixed M9 rectangles below the ``short`` north edge.
+     - pin comparison of the two revisions, supply pins included
+   * - R9
+     - Port registers behind unit clock gates fall outside the port skew
+       window.
+     - serious
+     - Every ``clk`` port register sits on an ungated leaf and holds with an
+       enable mux.
+     - sign-off ``clocks`` (port skew) on the routed base revision
+   * - R10
+     - The start rule was sized per sample, so the word holding the last two
+       samples could be read in the cycle of its last write.
+     - minor
+     - The rule is worked per word with two cycles of gap.
+     - the SRAM models' collision error in every run, ``jitter`` in
+       particular
+   * - R11
+     - The slope format was open, and a one-frame track divides by zero.
+     - minor
+     - Signed slope with 12 fraction bits; no divide below two frames.
+     - bench ``workload`` (short pulses and chirps)
+   * - R12
+     - Log overwrite conflicted with valid and ready: a held record could be
+       counted as lost and the next one skipped.
+     - minor
+     - A record leaves the queue when it is loaded into the output register.
+     - bench ``backpressure``
+   * - R13
+     - South-centre pins sat in front of the log macros.
+     - minor
+     - Clock, reset and APB pins lie between OB1 and the log row.
+     - floorplan check script
+   * - R14
+     - Macro power budgets and Liberty power add up.
+     - minor
+     - Every SRAM port clock is gated by its access enable, and the grid is
+       planned for both together.
+     - sign-off ``power`` and ``ir``
+   * - R15
+     - Twiddle rotations can overflow the 23-bit bins.
+     - minor
+     - Periodic Hann window; the headroom is derived in the specification.
+     - bench ``twiddle``; the model's wrap assertion
+   * - R16
+     - Own skew scripts would copy sign-off.
+     - minor
+     - The own script reports only clock skew and insertion delay including
+       the SRAM clock pins.
+     - clock tree report script
+   * - C1
+     - The lowest-slot rule splits a running chirp: a chirp open at f 40 to
+       42 whose next frame sets 38 to 42 lands in a new slot, and both halves
+       fail the width limits.
+     - serious
+     - The merger works on runs. A run joins the oldest track that it touches
+       and allocates only when it touches none.
+     - bench ``floor`` (the widening chirp)
+   * - C2
+     - Old votes survive the interrupt clear, so the next channel is vacated
+       at once, or a real radar after the clear raises nothing.
+     - serious
+     - An interrupt clear also clears the stream's votes and open burst.
+       ``VOTE_CLEAR`` does the same without the interrupt. A pulse that meets
+       the clear waits and then starts a new burst.
+     - bench ``votes``
+   * - C3
+     - Tracks open when a stream stops never close and later join unrelated
+       pulses.
+     - serious
+     - A gap (a cycle timeout on the sample grid) or any framing restart
+       closes all of the stream's open tracks after the pending sum pass.
+     - bench ``jitter`` (a stream stopping with an open pulse); every case
+       ends with the streams stopping
+   * - C4
+     - A record read in two APB accesses can mix two pulses when the log
+       wraps between them.
+     - serious
+     - ``LOG_LO`` fetches all 64 bits and the APB side holds the high half
+       for ``LOG_HI``.
+     - bench ``backpressure`` (reads racing with log writes)
