@@ -627,9 +627,12 @@ through ``sync_2ff`` synchronizers with a held data word:
   bits with an acknowledge toggle. The APB side returns the low half and keeps
   the high half for ``LOG_HI``.
 
-Every crossing path is bounded by ``set_max_delay`` in the constraints. Held
-data is stable for at least two destination cycles before the toggle that
-announces it is seen.
+Every crossing path is bounded by ``set_max_delay`` in the constraints. A held
+word never changes between its request toggle and the acknowledge, and its
+bound is shorter than the time its toggle needs through the synchronizer and
+the edge detector (at least two destination periods). So the word has settled
+before the receiving side captures it. The configuration word in particular
+changes at least one ``pclk`` period before its toggle.
 
 Latency budget
 --------------

@@ -1,0 +1,45 @@
+// 256x64 single-port SRAM, two-cycle read
+module sram_1p_256x64 (
+    input  wire        clk,
+    input  wire        reset,
+    input  wire        scan_en,
+    input  wire        enable,
+    input  wire        write_enable,
+    input  wire [7:0]  address,
+    input  wire [63:0] write_data,
+    output reg  [63:0] read_data
+);
+
+    wire        macro_clock;
+    wire [63:0] macro_read_data;
+    reg         read_pending;
+
+    // No macro access during reset, when the enable may still be unknown
+    wire macro_enable = enable & ~reset;
+
+    clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .reset       (reset),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clock)
+    );
+
+    fakeram_256x64 u_macro (
+        .clk     (macro_clock),
+        .ce_in   (macro_enable),
+        .we_in   (write_enable),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (macro_read_data)
+    );
+
+    // Output register, loaded after reads only
+    always @(posedge clk)
+        read_pending <= macro_enable & ~write_enable;
+
+    always @(posedge clk)
+        if (read_pending)
+            read_data <= macro_read_data;
+
+endmodule
