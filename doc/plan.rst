@@ -207,13 +207,14 @@ way. A stream is either *waiting* or *running*. A waiting stream takes the
 first valid sample as sample 0 and sets its grid point ``g`` to that sample's
 time. A running stream expects the next sample in the window ``g+4`` to
 ``g+6``. A sample in that window is accepted, and ``g`` grows by 5 (not to the
-sample's time, so jitter does not accumulate). A valid at ``g+2`` or ``g+3``
-is off-grid. A window that ends at ``g+6`` with no sample is a gap. Either is an
+sample's time, so jitter does not accumulate). A valid at any other time is
+off-grid, for example at ``g+2`` or ``g+3``, or a second valid in one window. A window that ends at ``g+6`` with no sample is a gap. Either is an
 input error: the partial frame is dropped, ``input_errors`` of the stream
 counts one, the stream returns to waiting, and framing restarts with the next
-valid sample (an off-grid sample itself is discarded). A frame that had already
-been granted to the transform is marked as aborted and produces no mask and no
-floor or pulse-state update. The restart also closes all of the stream's open
+valid sample (an off-grid sample itself is discarded). A frame that had been
+granted to the transform but had not yet completed is marked as aborted and
+produces no mask and no floor or pulse-state update. A frame that completed
+before the error is kept. The restart also closes all of the stream's open
 tracks (see the track merger). An input error never stalls the transform or
 disturbs the other stream.
 
@@ -383,6 +384,15 @@ pulse, and it resumes averaging once the pulse has lasted longer than
 freeze every floor and set every mask bit for good. ``F'`` always lies between
 ``E`` and ``F``. After reset every floor is all ones, so no bin is above
 threshold until the floors have settled.
+
+The floor's time constant, ``2^shift`` frames, must be long against the time a
+chirp dwells in one bin (``1/slope`` frames), or the floor follows the chirp's
+leakage into the bin before the chirp arrives and the bin never rises above
+threshold. FCC long-pulse chirps of 0.01 bins per frame therefore need a
+``floor_shift`` of 8 or more in use. The default of 4 serves chirps of about
+0.1 bins per frame and faster, and the testbench uses short shifts with fast
+chirps to keep its runs short. Likewise a steady tone's neighbouring bins drop
+out once they dip below threshold, since the floor then adapts to them.
 
 Mask. ``mask[k] = above`` for bin ``k`` in natural order. After the frame's
 last bin the mask register drives ``mask_bits`` with ``mask_valid`` high for one
@@ -582,7 +592,8 @@ For each chirped record of stream ``s`` written at time ``T``:
 
 Ageing. The voter visits every entry of each table in turn, one entry every 16
 cycles, and invalidates an entry whose age ``(now - stamp) mod 2^31`` exceeds
-``window``, counting down. One pass takes 4,096 cycles (about 4 us). The stamp
+``window``, counting down. One pass takes 4,096 cycles (about 4 us at the
+default time base). The stamp
 has 31 bits and ``window`` at most 24, so an entry is aged out long before its
 stamp could wrap, and a stale entry never comes back into the count.
 
