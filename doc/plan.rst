@@ -191,8 +191,8 @@ would otherwise keep its state through the reset). Gated groups:
 * the APB configuration register groups (by their write strobes).
 
 Registers on port paths sit on ungated leaves and hold with enable muxes: the
-sample input registers, the mask output register, the report output register,
-the ``report_ready`` capture register and the interrupt registers. This keeps
+sample input registers, the mask output register, the report output register
+(whose valid bit also takes ``report_ready``) and the interrupt registers. This keeps
 them all within the sign-off port skew window (5% of the period or 30 ps).
 
 Samples and framing
@@ -432,8 +432,10 @@ accepted). A slot is *free*, *open* or *closed*. An open slot holds:
 
 Scan. Frames of stream ``s`` are numbered ``F = 0, 1, ...`` in the order the
 merger scans them. The merger scans the mask one ``f`` per cycle, ``f = 0`` to
-127. A *run* is a maximal range ``[a, b]`` of consecutive set ``f``. At the end
-of each run (the cycle after ``b``) the merger does, in one cycle:
+127. A *run* is a maximal range ``[a, b]`` of consecutive set ``f``. While a run
+lasts its partials grow by one bin per cycle. At the end of the run the merger
+does the following in two pipeline stages, compare and select in the first and
+update or allocate in the second:
 
 1. Compare: the candidates are the open slots of stream ``s`` that have a
    previous range and touch the run: ``plo <= b + 1`` and ``phi >= a - 1``.
@@ -446,9 +448,11 @@ of each run (the cycle after ``b``) the merger does, in one cycle:
    *fresh* set, and the youngest age. If no slot is free the run is dropped and
    ``runs_dropped`` of the stream counts one.
 
-This is the design's one-cycle loop. Runs end at most every other cycle, and a
-slot allocated in this frame has no previous range, so it cannot be selected by
-a later run of the same frame. A run is joined as a whole to the oldest track
+Adjacent bins join in one cycle, because a bin only extends the run being
+accumulated. Runs end at most every other cycle, so each run's compare sees the
+previous run's update and allocation. A slot allocated in this frame has no
+previous range, so it cannot be selected by a later run of the same frame. The
+compare, select and update are the design's critical loop. A run is joined as a whole to the oldest track
 that it touches, so a chirp whose spectrum widens at the edge of a frame stays
 one track: with slot 3 open at previous range 40 to 42 and bins 38 to 42 set
 in the next frame, the run ``[38, 42]`` touches slot 3 and extends it.
