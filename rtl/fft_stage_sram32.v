@@ -1,0 +1,98 @@
+// Stage 2 of the transform, its 32-slot delay line in the 32x46 register file.
+// The line is a ring that every running cycle writes at the write pointer and
+// reads two entries ahead, so that each word returns exactly 32 cycles after
+// it was written and a read never meets the write of its address. The slot's
+// tag is kept in the word's spare bits and leaves the line with its data.
+module fft_stage_sram32 (
+    input  wire        clk,
+    input  wire        reset,
+    input  wire        scan_en,
+    input  wire        enable,
+    input  wire [9:0]  in_tag,
+    input  wire [16:0] in_i,
+    input  wire [16:0] in_q,
+    output reg  [9:0]  out_tag,
+    output reg  [17:0] out_i,
+    output reg  [17:0] out_q
+);
+
+    wire        gated_clk;
+    reg  [4:0]  write_address;
+    reg         primed;
+    wire [45:0] read_word;
+    wire [17:0] sum_i;
+    wire [17:0] sum_q;
+    wire [17:0] write_i;
+    wire [17:0] write_q;
+
+    clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .reset       (reset),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
+    // Ring pointers
+    wire [4:0] read_address = write_address + 5'd2;
+
+    always @(posedge gated_clk)
+        if (reset)
+            write_address <= 5'd0;
+        else
+            write_address <= write_address + 5'd1;
+
+    // The ring's words are unknown until it has been written once after
+    // reset, so their tags count as flush until then.
+    always @(posedge gated_clk)
+        if (reset)
+            primed <= 1'b0;
+        else if (write_address == 5'd31)
+            primed <= 1'b1;
+
+    // Delay line, words {tag, q, i}
+    sram_1r1w_32x46 u_delay (
+        .clk           (clk),
+        .reset         (reset),
+        .scan_en       (scan_en),
+        .read_enable   (enable),
+        .read_address  (read_address),
+        .read_data     (read_word),
+        .write_enable  (enable),
+        .write_address (write_address),
+        .write_data    ({in_tag, write_q, write_i}),
+        .write_mask    ({46{1'b1}})
+    );
+
+    wire [9:0] delay_tag = {read_word[45] & primed, read_word[44:36]};
+
+    fft_butterfly #(
+        .INDEX_BIT   (5),
+        .INPUT_WIDTH (17),
+        .ROTATE      (0)
+    ) u_butterfly (
+        .in_tag    (in_tag),
+        .in_i      (in_i),
+        .in_q      (in_q),
+        .delay_tag (delay_tag),
+        .delay_i   (read_word[17:0]),
+        .delay_q   (read_word[35:18]),
+        .out_i     (sum_i),
+        .out_q     (sum_q),
+        .write_i   (write_i),
+        .write_q   (write_q)
+    );
+
+    // Output register
+    always @(posedge gated_clk)
+        if (reset)
+            out_tag <= 10'd0;
+        else
+            out_tag <= delay_tag;
+
+    always @(posedge gated_clk) begin
+        out_i <= sum_i;
+        out_q <= sum_q;
+    end
+
+endmodule
