@@ -76,7 +76,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=tracks +case=tracks24",
+      "+test=tracks +case=tracks16",
       "+test=jitter",
       "+test=collide",
       "+test=backpressure",

@@ -225,11 +225,14 @@ Frames. Counting samples from the last restart as ``k = 0, 1, ...``, frame
 ``m`` holds samples ``64m`` to ``64m+127``. Frame 0 therefore completes with
 sample 127 and every later frame 64 samples later, once every 320 cycles.
 
-Buffer. Sample ``k`` is written to word ``(k >> 1) mod 128`` of the stream's
-128x64 buffer, into the low half (bits 23:0 with Q in 23:12 and I in 11:0) when
-``k`` is even and the high half (bits 55:32, same order) when it is odd, under
-the write mask. The buffer thus keeps the last 256 samples. A sample is written
-one cycle after its time.
+Buffer. Sample ``k`` is written to word ``(b + (k >> 1)) mod 128`` of the
+stream's 128x64 buffer, into the low half (bits 23:0 with Q in 23:12 and I in
+11:0) when ``k`` is even and the high half (bits 55:32, same order) when it is
+odd, under the write mask. ``b`` is 0 after reset, and at a restart it is the
+word that the write position had reached, so samples after a restart land on
+the oldest words and never on a complete frame that still waits to be read.
+The buffer thus keeps the last 256 samples. A sample is written one cycle
+after its time.
 
 Frame schedule and start rule
 -----------------------------
@@ -248,10 +251,11 @@ one cycle of its grid point. The last word of frame ``m`` holds samples
 ``64m+126`` and ``64m+127``, and its last write is at most
 ``W(64m+103) + 5*24 + 2 = W(64m+103) + 122``. It is read at ``T0 + 126``. The
 read must come at least two cycles after the last write, so
-``T0 >= W(64m+103) - 2``. The scheduler grants at the earliest one cycle after
-the request and ``T0`` is at least one cycle after the grant, so
-``T0 >= W(64m+103) + 2``: every word has at least 6 cycles of margin beyond the
-two-cycle gap, and no read ever meets a write of the same word. Earlier words
+``T0 >= W(64m+103) - 2``. The scheduler grants at the earliest in the cycle of
+the request and ``T0`` is two cycles after the grant, so
+``T0 >= W(64m+103) + 2``: the last word is read at least 6 cycles after its last
+write, 4 beyond the two-cycle gap, and no read ever meets a write of the same
+word. Earlier words
 have more margin, since reads move five times faster than writes.
 
 Depth. A frame waits at most one whole transform slot (128 cycles) for the
@@ -270,7 +274,9 @@ tag: ``valid`` (frame data), ``kind`` (0 frame sample, 1 restart marker),
 ``stream`` and ``index`` (the sample's index in the frame, 0 to 127). A slot
 with ``valid`` low is a flush slot with zero data. When a stream restarts after
 an input error, the scheduler inserts a restart marker for that stream into the
-next slot that no frame occupies. The marker travels through the transform and
+next slot that no frame occupies, but never ahead of a complete frame of the
+same stream that still waits for its grant. A frame can therefore wait up to
+about 133 cycles. The marker travels through the transform and
 bin detection in order with the frames, so it reaches the merger after every
 mask of the stream that came before the error. Every stage of the transform
 takes its mode from the tag it holds, never from a global counter, so a frame
@@ -364,14 +370,15 @@ Energy. For a bin with 23-bit components ``I`` and ``Q``,
 Floors and pulse state. Floor word ``k`` of the 128x64 floor SRAM holds bin
 ``k``'s floor for stream 0 in bits 31:0 and for stream 1 in bits 63:32. Pulse
 state word ``k`` holds bin ``k``'s frame count (bits 15:0 of the stream's half;
-bits 31:16 are written as zero). Each word is read two cycles ahead of its bin
-and written back one cycle after the compare, under the stream's half of the
-write mask. The two streams' frames are at least 128 cycles apart at any bin,
+bits 31:16 are written as zero). Each word is read a few cycles ahead of its
+compare (seven cycles before its write) and written back after the compare,
+under the stream's half of the write mask. The two streams' frames are at least 128 cycles apart at any bin,
 so a read and a write of one address never meet in one cycle.
 
 For each bin, with ``F`` the floor, ``N`` the count, ``thr`` the 8-bit
 threshold (unsigned, 4 fraction bits), ``shift`` the floor shift and
-``pulse_max`` the programmed maximum:
+``pulse_max`` the programmed maximum (the energy path accepts any 23-bit
+input, so ``E`` fits 32 bits whatever the transform gives):
 
 * ``above = (E * 16) > (F * thr)``,
 * ``N' = above ? min(N + 1, 65535) : 0``,
@@ -663,21 +670,22 @@ mask at the east pins, when the other stream's frame is not in the transform.
    * - Input register and buffer write
      - 2
    * - Wait until the last word is read (jitter margin and start rule)
-     - 8
-   * - SRAM read and window multiply
-     - 5
+     - 6
+   * - SRAM read, odd-sample hold, slot register and window multiply
+     - 7
    * - Transform drain after the last input
      - 127
    * - Transform pipeline registers (butterflies, twiddles, rounding)
-     - 20
-   * - Energy
-     - 4
-   * - Floor compare and mask assembly
-     - 4
-   * - Output register
-     - 1
+     - 15
+   * - Energy, floor compare, mask assembly and output register
+     - 9
+   * - Total, nominal grid
+     - 166
    * - Margin
-     - 29
+     - 34
+
+The workload run of the testbench measures 168 cycles, since the start rule's
+wait depends on where the last samples fall within their jitter window.
 
 A frame that waited for the other stream is late by up to 128 cycles more.
 The testbench measures the bound on frames that did not wait.
