@@ -26,8 +26,8 @@ project's own checks (signoff/README.rst).
      - The sum pass overlaps the next scan, so the merger is busy about 130
        cycles per mask. A mask that meets a full queue counts in ``LOSTn``,
        which feeds ``frames_lost``.
-     - bench ``tracks`` (24 slots); ``tests/run_tracks.sh`` at 16 and 32
-       slots
+     - bench ``tracks`` (16 slots, the default); ``tests/run_tracks.sh`` at
+       24 and 32 slots
    * - R2
      - The first track after reset adds into unwritten sums, and a slot freed
        at close can be reused and overwritten before the fitter reads it.

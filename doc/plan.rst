@@ -421,8 +421,8 @@ and ``frames_lost`` of its stream counts one. A restart entry that meets a full
 queue is held until there is room, and it is always served before any later
 mask of its stream.
 
-Slots. Each stream has ``OPEN_TRACKS`` slots (24 by default, 16 to 32
-accepted). A slot is *free*, *open* or *closed*. An open slot holds:
+Slots. Each stream has ``OPEN_TRACKS`` slots (16 to 32 accepted; 16, the default,
+brings the cell count nearest the planned 50,000). A slot is *free*, *open* or *closed*. An open slot holds:
 
 * its previous range ``[plo, phi]``, the ``f`` range of the last frame in which
   it was extended,

@@ -842,7 +842,7 @@ class Result:
 
 
 class DetectorModel:
-    def __init__(self, open_tracks=24, report_ready_low=False):
+    def __init__(self, open_tracks=16, report_ready_low=False):
         self.open_tracks = open_tracks
         self.report_ready_low = report_ready_low
 
@@ -1035,7 +1035,7 @@ def main():
         open_tracks = args.open_tracks
         if open_tracks is None:
             name = Path(case).name
-            open_tracks = int(name[6:]) if name.startswith("tracks") else 24
+            open_tracks = int(name[6:]) if name.startswith("tracks") else 16
         problems = replay(case, open_tracks)
         print(f"{case}: {'ok' if not problems else '; '.join(problems)}")
         failed |= bool(problems)

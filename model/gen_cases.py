@@ -101,7 +101,7 @@ class Case:
     writes: list = None
     events: list = field(default_factory=list)
     check_cycles: list = field(default_factory=list)
-    open_tracks: int = 24
+    open_tracks: int = 16
     report_ready_low: bool = False
     emitters: list = field(default_factory=list)
     notes: dict = field(default_factory=dict)
@@ -235,13 +235,14 @@ def collide():
     slots = frames_to_slots(frames + 1)
     signals = [Signal(slots, rng), Signal(slots, rng)]
 
-    # Overflow: 28 runs for 24 slots, the untracked tones stop first
-    overflow = [2 + 4 * j for j in range(28)]
-    overflow_last = [68 if j >= 24 else 69 + (23 - j) // 3 for j in range(28)]
+    # Overflow: 20 runs for 16 slots, the untracked tones stop first
+    overflow = [2 + 4 * j for j in range(20)]
+    overflow_last = [68 if j >= 16 else 69 + (15 - j) // 3 for j in range(20)]
 
-    # 18 tracks close at the end of one frame and 4 new tones appear in the next. Seven
-    # bins between tones keep the switching frames from joining neighbouring runs.
-    closing = [2 + 7 * j for j in range(18)]
+    # 10 tracks of each stream close at the end of one frame, 20 fits or about 500
+    # cycles for the fitter, and 4 new tones appear in the next. Seven bins between
+    # tones keep the switching frames from joining neighbouring runs.
+    closing = [2 + 7 * j for j in range(10)]
     arriving = [19, 47, 75, 103]
     last = 111
     for s in (0, 1):
@@ -288,7 +289,7 @@ def apb():
 
 
 def reset_config():
-    return dm.Config(threshold=0x60, floor_shift=1, pulse_max=200, gap_frames=3,
+    return dm.Config(threshold=0xA0, floor_shift=1, pulse_max=200, gap_frames=3,
                      width_limit=30, slope_min=256, slope_max=4096, width_min=4,
                      width_max=40, bins_min=1, bins_max=65535, cycles_per_us=99)
 
@@ -481,10 +482,10 @@ def verify(case, result):
         assert len(at_stop) >= 1 and any(r.f_min <= 70 <= r.f_max for r in at_stop)
 
     if case.name == "collide":
+        # Both streams' closes of one frame share the fitter: more than 320 cycles of fits
         closes = {}
         for r in records:
-            key = (r.stream, r.track.close_frame)
-            closes[key] = closes.get(key, 0) + 1
+            closes[r.track.close_frame] = closes.get(r.track.close_frame, 0) + 1
         assert max(closes.values()) >= 18, closes
         assert min(result.dropped) > 0
 

@@ -325,7 +325,7 @@ def test_cases_replay():
     missing = [name for name in names if not (CASES / name / "counts.hex").exists()]
     assert not missing, f"cases not generated: {missing}"
     for name in names:
-        open_tracks = int(name[6:]) if name.startswith("tracks") else 24
+        open_tracks = int(name[6:]) if name.startswith("tracks") else 16
         problems = dm.replay(CASES / name, open_tracks)
         assert not problems, f"{name}: {problems}"
 

@@ -1,0 +1,268 @@
+Verification
+============
+
+The top-level testbench, ``dfs_detector_tb`` (tb/dfs_detector_tb.sv with the
+common part in tb/dfs_bench.svh), drives ``dfs_detector`` at its pins only and
+checks it against the reference model. The model writes one case per run into
+tests/cases/, and the bench plays the case, compares every mask and every
+record with it, reads the counters over APB and compares them too. On top of
+the case, every run checks the interface rules of the *DFS detector interface*
+all the time, so a run can fail on a rule even where the model's expectations
+agree. The bench was written from the specification and the case format, not
+from the RTL.
+
+The bench prints the first difference it finds, with the cycle, the stream and
+the expected and actual values, and ends with ``BENCH FAIL``. A passing run
+ends with ``BENCH PASS``. Options ``+keep_going`` (report up to 20 errors) and
+``+cases=DIR`` (another case folder) help while debugging.
+
+Case files
+----------
+
+A case is a folder of ``$readmemh`` files, each starting with one comment line.
+Times are ``clk`` cycles from the start of the stimulus, which the bench starts
+after reset, after ``STATUS.ready`` reads 1 and after the last write of
+``config.hex`` has completed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Word
+     - Use
+   * - ``counts.hex``
+     - 32 bits
+     - line counts of the other files, stimulus length, masks, input errors,
+       dropped runs and lost frames per stream, final ``irq_vacate``,
+       ``LOG_OVERRUNS`` and records written
+   * - ``config.hex``
+     - ``{addr, data}``
+     - APB writes before the stimulus, in order
+   * - ``events.hex``
+     - ``{cycle, addr, data}``
+     - APB writes started at the given cycle
+   * - ``stim.hex``
+     - ``{cycle, stream, q, i}``
+     - one line per sample with ``rxN_valid`` high
+   * - ``masks.hex``
+     - ``{stream, mask}``
+     - every mask, in order per stream
+   * - ``records.hex``
+     - 64 bits
+     - every record with the time field zeroed, sorted
+   * - ``checks.hex``
+     - ``{cycle, irq}``
+     - ``irq_vacate`` values at given cycles
+
+The bench checks that every file has exactly the number of lines that
+``counts.hex`` gives, and that stimulus and records are sorted.
+
+How a case is played
+--------------------
+
+Both resets are asserted together, the bench polls ``STATUS`` until the core is
+ready and then writes ``config.hex``. The stimulus drives ``rxN_valid`` only in
+the cycles that ``stim.hex`` lists and zero data otherwise. ``report_ready`` is
+high, except in the backpressure run. After the last sample the bench waits at
+least 3,000 cycles and until masks and reports have been quiet for 2,000
+cycles, then reads the counters.
+
+At the end of a case these must hold:
+
+* every mask of each stream equals the case's mask of the same position;
+* the records of each stream, time field zeroed and sorted, equal the case's
+  records of that stream (with overruns, every reported record must be one of
+  the case's);
+* the number of reports is records written minus ``LOG_OVERRUNS``;
+* ``FRAMES``, ``INERR``, ``DROPPED``, ``LOST``, ``LOG_OVERRUNS``, ``LOG_COUNT``
+  and ``IRQ`` equal ``counts.hex``, and so does ``irq_vacate``;
+* the last 64 reports (1,024 in the backpressure run) equal the log entries
+  that ``LOG_COUNT`` places them at, read over APB with all 64 bits, so records
+  are reported in log order and the time field is what was logged;
+* every point of ``checks.hex`` has been reached and matched.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Check
+   * - Outputs in reset
+     - from the fourth ``clk`` edge with ``rst_n`` low until 200 cycles after
+       it rises, ``mask_valid``, ``report_valid``, ``irq_vacate``,
+       ``mask_bits`` and ``report_data`` are zero
+   * - Masks
+     - ``mask_valid`` is never high in two consecutive cycles; ``mask_bits``
+       and ``mask_stream`` hold between masks
+   * - Mask latency
+     - at most 200 cycles from the frame's last sample at the pins to its mask,
+       328 for a frame that waited for the other stream
+   * - Transform order
+     - when both streams request in the same cycle, stream 0's mask comes first
+   * - Reports
+     - ``report_data`` holds and ``report_valid`` stays high while
+       ``report_ready`` is low
+   * - Interrupt
+     - ``irq_vacate[s]`` falls only after a write of 1 to ``IRQ`` bit ``s`` or
+       a core reset
+   * - Record time
+     - the time fields of consecutive reports advance with the cycles between
+       them at the programmed ``TIMEBASE``, within 64 cycles of report delay
+   * - Readiness
+     - ``STATUS.ready`` no earlier than 256 cycles and no later than 3,000
+       cycles after ``rst_n`` rises; ``STATUS`` reads exactly 1 then
+   * - APB in reset
+     - from the third ``pclk`` edge with ``presetn`` low, ``pready``,
+       ``pslverr`` and ``prdata`` are low
+   * - Wait states
+     - reads other than ``LOG_LO`` complete in the first access cycle; a write
+       does too when no configuration write or reset has happened in the last
+       30 ``pclk`` cycles; ``LOG_LO`` either ends in its first access cycle with
+       ``pslverr`` and zero data or later without ``pslverr``
+   * - Read data
+     - unused bits and unmapped addresses read zero
+   * - SRAM access
+     - the macro models report a read and a write of one address in one cycle
+       as ``$error``, which fails the run
+
+The latency and order checks rest on the bench's own framing. It applies the
+grid rule to the pins, counts complete frames and input errors per stream, and
+compares both with ``counts.hex``, so a disagreement about framing between the
+model and the specification also fails. A frame counts as having waited when
+the other stream's frame requested the transform less than 130 cycles before
+it, or in the same cycle for stream 1.
+
+Runs
+----
+
+All runs use ``+period_ns`` for the ``clk`` period, and ``pclk`` is 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Run
+     - Sequence and checks beyond the case
+     - Covers
+     - Case must have
+   * - ``workload``
+     - both streams sustained; prints ``frame_period_cycles`` (the worse
+       stream's mean cycles per mask), ``mask_latency_cycles`` (worst over
+       frames that did not wait) and ``frames_lost`` (``LOST0`` plus
+       ``LOST1``)
+     - R6, R11, throughput and latency bounds
+     - two or more masks per stream
+   * - ``tracks``
+     - case tracks16: 32 emitters per stream at the default 16 slots
+     - R1, ``DROPPED`` rule
+     - dropped runs, no lost frame
+   * - ``jitter``
+     - jitter, off-grid samples, gaps, a stream stopping with an open pulse
+       and restarting
+     - C3, R10, grid rule, ``INERR``
+     - input errors beyond the final stop
+   * - ``collide``
+     - requests of both streams in one cycle, track overflow, many closes in
+       one frame
+     - R2, transform order
+     - same-cycle requests, dropped runs
+   * - ``backpressure``
+     - ``report_ready`` low until the stimulus has drained; meanwhile
+       ``LOG_ADDR``, ``LOG_LO`` and ``LOG_HI`` of the newest, the next to be
+       overwritten and random indices, each pair one record of the case; then
+       exactly 1,025 reports, in log order
+     - R12, C4, log overwrite and read rules
+     - over 1,100 records
+   * - ``apb``
+     - read in the first ``pclk`` cycle after ``presetn`` rises; defaults,
+       status zero and ``LOG_LO`` with ``pslverr`` during a core reset; four
+       patterns through every RW register; byte addresses; ``IRQ`` and
+       ``VOTE_CLEAR`` read zero; unmapped and read-only writes ignored;
+       ``config.hex`` written during the core reset; ``LOG_LO`` in the first
+       cycle after ``rst_n`` rises and during the sweep; wait states on
+       back-to-back writes; the case; ``LOG_HI`` kept through a failed
+       ``LOG_LO``
+     - register map, wait states, R4
+     - every setting non-default
+   * - ``reset_core``
+     - half of the case (up to the first configuration event), ``rst_n`` low
+       with samples still coming, registers read back and status zero during
+       it, an access in the first cycle after ``rst_n`` rises, then the whole
+       case with no configuration written again
+     - R2, R3, R4
+     - room for a reset before any configuration event
+   * - ``reset_apb``
+     - ``presetn`` low for 8 ``pclk`` cycles in mid-stimulus, an access
+       attempted during it, an access in the first cycle after it, defaults
+       read back, the programmed registers written again; the case holds
+       across
+     - R4, APB reset rules
+     - tolerance of the default configuration while it is rewritten
+   * - ``reset_min``
+     - random APB and sample traffic, then 4-``pclk`` resets of the core, the
+       APB side and both; the start of each reset swept over every ``clk``
+       cycle of a configuration transfer and of a log read (every fourth cycle
+       for both together); recovery checked each time; then the case
+     - R3, reset rules
+     - nothing beyond the case
+   * - ``floor``
+     - gain step, widening chirp, chirp across DC
+     - R5, R6, C1
+     - an all-ones mask, a record spanning ``f`` = 64
+   * - ``votes``
+     - burst voting against ``checks.hex``
+     - R7, C2
+     - checks, an ``IRQ`` clear and a ``VOTE_CLEAR``
+   * - ``twiddle``
+     - full-scale tones at the twiddle angles
+     - R15
+     - nothing beyond the case
+
+Where a case lacks what its run needs, the run fails with the reason, since
+the run would otherwise pass without testing its point.
+
+The APB reset of ``reset_apb`` starts at the first stimulus cycle, from the
+middle of the case outwards in steps of 1,000 cycles, that is at least 3,000
+cycles away from every event, and the bench prints it. The core runs with the
+default configuration from ``presetn`` rising until the rewrite has completed,
+so the case must not depend on its settings there. The bench rewrites only the
+registers that differ from their defaults, which takes 330 ``clk`` cycles when
+only ``TIMEBASE`` differs and about 60 cycles more for each further register.
+
+OPEN_TRACKS builds
+------------------
+
+``tests/run_tracks.sh`` builds ``tracks_tb`` (tests/tracks_tb.sv, which shares
+the bench's common part) with Verilator at ``OPEN_TRACKS`` = 24 and 32, runs
+cases tracks24 and tracks32 and exits non-zero unless both pass and read no
+lost frame. It takes the design files from design.json, the macro models from
+tb/models/ and the clock gate model from tests/models/, builds in
+build/bench/, and needs about a minute.
+
+Running the bench
+-----------------
+
+The sign-off tool builds the bench with Verilator and runs it once per run,
+from the project root, with these plusargs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Plusargs
+   * - workload
+     - ``+test=workload``
+   * - tracks
+     - ``+test=tracks +case=tracks16``
+   * - jitter, collide, backpressure, apb
+     - ``+test=NAME``
+   * - reset_core, reset_apb, reset_min
+     - ``+test=NAME``
+   * - floor, votes, twiddle
+     - ``+test=NAME``
+
+The bench includes tb/dfs_bench.svh by its path from the project root, reads
+tests/cases/ and writes nothing. Its watchdog ends a run after three times the
+stimulus length plus 1.5 ms of simulated time.
