@@ -224,7 +224,8 @@ def jitter():
     signal1.chirp(90.0, 0.2, frames_to_slots(112), frames_to_slots(130), 300, ramp=32)
     stimulus += samples(1, signal1, jittered_times(range(total), 160, rng))
     stimulus.sort(key=lambda sample: (sample[0], sample[1]))
-    case = Case("jitter", short_config(), stimulus)
+    # A time base of three cycles per microsecond, the smallest nonzero setting but one
+    case = Case("jitter", short_config(cycles_per_us=2), stimulus)
     case.notes["stop"] = (dm.GRID * stop_from, dm.GRID * (stop_from + stop_slots))
     return case
 
@@ -365,11 +366,12 @@ def votes():
     # (410 us at this time base), while burst 2 is 92 frames (2,944 us) old, inside it.
     first = 16
     gap = 11
+    # Burst 6 has a second pulse 4 frames after its first, and the interrupt clear
+    # falls between the two, so the second pulse must start a new burst.
     starts = [first, first + 16, first + 108]
-    starts += [starts[-1] + gap]
-    double = starts[-1] + 4
-    starts += [double + gap, double + 2 * gap]
     starts += [starts[-1] + gap, starts[-1] + 2 * gap, starts[-1] + 3 * gap]
+    double = starts[-1] + 4
+    starts += [double + gap, double + 2 * gap, double + 3 * gap]
     frames = starts[-1] + 8 + 8
     slots = frames_to_slots(frames + 1)
     signals = [Signal(slots, rng), Signal(slots, rng)]
@@ -399,8 +401,8 @@ def votes_schedule(case):
         else:
             bursts[-1].append(close)
     ends = [burst[-1] for burst in bursts]
-    # after burst 3 the votes are cleared, after burst 6 the interrupt
-    case.events = [(ends[2] + 1500, dm.VOTE_CLEAR, 1), (ends[5] + 1500, dm.IRQ, 1)]
+    # after burst 3 the votes are cleared, between the two pulses of burst 6 the interrupt
+    case.events = [(ends[2] + 1500, dm.VOTE_CLEAR, 1), (bursts[5][0] + 500, dm.IRQ, 1)]
     case.check_cycles = [200] + [end + 1000 for end in ends]
     case.check_cycles += [ends[2] + 2500, ends[5] + 2500]
     case.check_cycles = sorted(c for c in case.check_cycles if c < result.stimulus_length)
@@ -514,7 +516,7 @@ def verify(case, result):
     if case.name == "votes":
         bursts = result.bursts[0]
         counts = [count for _, count in bursts]
-        assert len(bursts) == 9 and counts == [1, 2, 2, 1, 2, 3, 1, 2, 3], bursts
+        assert len(bursts) == 10 and counts == [1, 2, 2, 1, 2, 3, 1, 2, 3, 4], bursts
         assert result.irq == [1, 0]
         assert len(result.bursts[1]) == 1
         summary += f", votes at each burst {counts}"
