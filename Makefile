@@ -1,0 +1,142 @@
+# dfs_detector: synthesis and physical flow
+
+REV ?= base
+BUILD ?= build/$(REV)
+BASE_BUILD ?= build/base
+DESIGN_JSON ?= design.json
+OUTLINE ?= flow/outline.tcl
+THREADS := 8
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+STAMP := $(PYTHON) flow/stamp.py
+
+export REV DESIGN_JSON
+export BUILD_DIR := $(BUILD)
+export OUTLINE_FILE := $(OUTLINE)
+
+ifeq ($(filter $(REV),base short),)
+$(error REV must be base or short, not $(REV))
+endif
+
+RTL_FILES = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+COMMON := flow/settings.tcl flow/load.tcl
+TIMING := constraints/func.sdc flow/timing_checks.tcl
+
+.PHONY: all flow synth outline floorplan pdn scan gpl stitch dpl report ir ci ci-flow ci-function ci-tracks \
+  check-floorplan check-floorplan-negative check-revisions clean-rev FORCE
+.DELETE_ON_ERROR:
+
+all: flow
+flow: dpl report
+
+# OpenROAD stage: runs flow/STAGE.tcl, fails on a constraint that matches nothing
+define openroad_stage
+	@mkdir -p $(BUILD)/logs
+	@echo "== $(1) ($(REV))"
+	@$(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
+	  || (tail -n 30 $(BUILD)/logs/$(1).log; false)
+	@! grep -a -E '(STA|ORD|ODB)-[0-9]+\].*(not found|no valid objects)' $(BUILD)/logs/$(1).log \
+	  || (echo "$(1): a constraint or query matches nothing"; rm -f $(BUILD)/$(1).odb; false)
+	@grep -a -E '^(macro channels|die |scan|stitch|placed|[A-Z]+: )' $(BUILD)/logs/$(1).log || true
+endef
+
+# Stages are redone when the content of their inputs changes, whatever the file dates
+define stage
+$(BUILD)/stamps/$(1).hash: FORCE $(BUILD)/$(2)
+	@$(STAMP) $$@ $(BUILD)/$(2) flow/$(1).tcl $(COMMON) $(3) --word $(REV)
+$(BUILD)/$(1).odb: $(BUILD)/stamps/$(1).hash
+	$$(call openroad_stage,$(1))
+$(1): $(BUILD)/$(1).odb
+endef
+
+# Synthesis, once for both revisions
+$(BASE_BUILD)/stamps/synth.hash: FORCE
+	@test -f $(DESIGN_JSON) || (echo "$(DESIGN_JSON) does not exist"; false)
+	@$(STAMP) $@ $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc_delay.script flow/settings.tcl
+$(BASE_BUILD)/1_synth.v: $(BASE_BUILD)/stamps/synth.hash
+	@mkdir -p $(BASE_BUILD)/logs
+	@echo "== synth"
+	@BUILD_DIR=$(BASE_BUILD) $(YOSYS) -c flow/synth.tcl > $(BASE_BUILD)/logs/synth.log 2>&1 \
+	  || (tail -n 30 $(BASE_BUILD)/logs/synth.log; false)
+	@cat $(BASE_BUILD)/reports/synth_summary.txt
+ifneq ($(BUILD),$(BASE_BUILD))
+$(BUILD)/1_synth.v: $(BASE_BUILD)/1_synth.v
+	@mkdir -p $(BUILD)/reports
+	cp $< $@
+	cp $(BASE_BUILD)/reports/synth_stat.txt $(BASE_BUILD)/reports/synth_summary.txt $(BUILD)/reports/
+endif
+synth: $(BUILD)/1_synth.v
+
+# The outline is sized once from the base netlist and committed; rerun before RTL freeze only
+outline: $(BASE_BUILD)/1_synth.v
+	BUILD_DIR=$(BASE_BUILD) OUTLINE_FILE=$(OUTLINE) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/size_outline.tcl > $(BASE_BUILD)/logs/outline.log 2>&1 \
+	  || (tail -n 30 $(BASE_BUILD)/logs/outline.log; false)
+	@grep -E '^(base|short) ' $(BASE_BUILD)/logs/outline.log
+$(OUTLINE):
+	@echo "$(OUTLINE) is missing: run 'make outline' and commit it"; false
+
+$(eval $(call stage,floorplan,1_synth.v,$(OUTLINE)))
+$(eval $(call stage,pdn,floorplan.odb,$(OUTLINE)))
+$(eval $(call stage,scan,pdn.odb,))
+$(eval $(call stage,gpl,scan.odb,$(TIMING)))
+$(eval $(call stage,stitch,gpl.odb,))
+$(eval $(call stage,dpl,stitch.odb,$(TIMING)))
+
+# Placed layout picture
+report: $(BUILD)/reports/placed.png
+$(BUILD)/reports/placed.png: $(BUILD)/dpl.odb flow/layout_image.py
+	$(KLAYOUT_PYTHON) flow/layout_image.py $(BUILD)/dpl.def $@
+
+# Static IR estimate of the grid on the placed database (not part of CI)
+ir: $(BUILD)/dpl.odb
+	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/ir_estimate.tcl > $(BUILD)/logs/ir.log 2>&1 \
+	  || (tail -n 30 $(BUILD)/logs/ir.log; false)
+	@grep -a -E '^(Net|Total power|Average IR drop|Worstcase IR drop|Percentage drop) *:' $(BUILD)/logs/ir.log
+
+# Floorplan and scan targets held against the placed base database
+check-floorplan: $(BASE_BUILD)/dpl.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(BASE_BUILD)/dpl.odb $(BASE_BUILD)/scan_chains.txt
+
+# The same check must fail on a database with one pin moved to the wrong edge
+check-floorplan-negative: $(BASE_BUILD)/dpl.odb
+	@mkdir -p $(BASE_BUILD)/negative
+	@INPUT_DB=$(BASE_BUILD)/dpl.odb OUTPUT_DB=$(BASE_BUILD)/negative/moved_pin.odb MOVE_PORT=rx0_valid \
+	  $(OPENROAD) -exit -no_init flow/move_pin.tcl > $(BASE_BUILD)/negative/move_pin.log 2>&1
+	@if $(OPENROAD) -python -exit scripts/check_floorplan.py --start $(BASE_BUILD)/scan.odb \
+	    $(BASE_BUILD)/negative/moved_pin.odb $(BASE_BUILD)/scan_chains.txt > $(BASE_BUILD)/negative/check.log 2>&1; then \
+	  echo "check-floorplan passed a database with rx0_valid on the east edge"; false; \
+	elif grep -q "FAIL pin sides: rx0_valid on the east edge" $(BASE_BUILD)/negative/check.log; then \
+	  echo "check-floorplan rejects rx0_valid on the east edge, as expected"; \
+	else cat $(BASE_BUILD)/negative/check.log; echo "check-floorplan failed for another reason"; false; fi
+
+# Pins kept between the two revisions
+check-revisions:
+	$(MAKE) REV=base dpl
+	$(MAKE) REV=short dpl
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --revision short --compare build/base/dpl.odb \
+	  build/short/dpl.odb build/short/scan_chains.txt
+
+# Continuous integration: base revision through placement, with its checks
+ci-flow:
+	$(MAKE) REV=base dpl report
+	$(MAKE) check-floorplan check-floorplan-negative
+
+# Everything CI runs on a landing: the flow, the bench checks and the OPEN_TRACKS
+# builds side by side (8, 4 and 4 threads), then the early constraint check
+SIGNOFF_CONFIG := signoff/dfs_detector.toml
+ci:
+	$(MAKE) -j3 --output-sync=target ci-flow ci-function ci-tracks
+	signoff run $(SIGNOFF_CONFIG) --early $(BASE_BUILD)/dpl.odb --out build/signoff/early-ci
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function-ci
+
+ci-tracks:
+	bash tests/run_tracks.sh
+
+clean-rev:
+	rm -rf $(BUILD)
