@@ -1,0 +1,77 @@
+Runs
+====
+
+One row per run that decided something, failed ones included. Timing is at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, after
+placement with ideal clocks. No run has reached global routing yet, so there
+is no overflow or DRC figure. Area is the standard cell area after synthesis,
+macros aside (5,673 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells after synthesis
+     - Cell area (um2)
+   * - R1 (r01_trial_netlist.rst)
+     - ``OPEN_TRACKS`` 24, default ABC script
+     - detailed placement
+     - -207.9
+     - -35,510
+     - 8.8
+     - not routed
+     - not routed
+     - 73,744
+     - 10,053
+   * - R2 (r02_sixteen_slots.rst)
+     - ``OPEN_TRACKS`` 16, default ABC script
+     - detailed placement, both revisions
+     - -69.3 (short -51.1)
+     - -987 (short -383)
+     - 10.0 (short 6.3)
+     - not routed
+     - not routed
+     - 66,302
+     - 9,026
+   * - R3 (r03_delay_mapping.rst)
+     - as R2, ABC mapping with ``&nf`` at 700 ps
+     - detailed placement
+     - 6.3
+     - 0
+     - 16.8
+     - not routed
+     - not routed
+     - 75,584
+     - 9,985
+   * - R4 (r04_base_placed.rst)
+     - as R3 with the outline re-sized for 49%
+     - detailed placement, base
+     - -2.4
+     - -13.9
+     - 7.5
+     - not routed
+     - not routed
+     - 75,584
+     - 9,985
+   * - R5 (r04_base_placed.rst)
+     - as R4, short revision
+     - detailed placement, short
+     - 10.1
+     - 0
+     - 6.1
+     - not routed
+     - not routed
+     - 75,584
+     - 9,985
+
+The bench figures (frame period 320 cycles, mask latency 168 cycles, no frame
+lost) come from the workload run of every bench build since the front end
+landed, and the coverage and mutant figures from ``signoff run --only
+lock,design,bench,coverage,mutants`` on the same RTL.
