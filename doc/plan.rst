@@ -753,9 +753,20 @@ Floorplan
 
 The outline is a rectangle of about 2:1, wide east-west, sized for 49%
 starting utilization (standard cells after scan replacement plus macros, over
-the core area). The 15 macros take 5,673 um2. The outline is fixed at RTL
-freeze. The ``short`` revision keeps the width and the south-west origin and
-lowers the north edge until starting utilization is 54%.
+the core area). The 15 macros take 5,673 um2. The ``short`` revision keeps the
+width and the south-west origin and lowers the north edge until starting
+utilization is 54%.
+
+Sizes. ``make outline`` derives the outline from the synthesized netlist and
+writes flow/outline.tcl. The current netlist has 9,982 um2 of standard cells,
+10,798 um2 once its 11,198 flops are scan flops, so cells and macros take
+16,471 um2. At 49% the core needs 33,615 um2, which at 2:1 and on the row
+(0.27 um) and site (0.054 um) grid is 259.362 x 129.600 um. The core sits
+1.08 um inside the die, so the die is 261.522 x 131.760 um. The short
+revision's core is 117.720 um high (53.95%), 11.9 um lower. This is about
+40 x 20 um larger than the plan's first estimate of 220 x 110 um, because the
+design has about 75,000 cells rather than 50,000. The outline is frozen with
+the RTL.
 
 ::
 
