@@ -406,6 +406,9 @@ Where requests meet
    * - ``LOG_LO``, then a log write of that record, then ``LOG_HI``
      - ``LOG_HI`` returns the high half of the record that ``LOG_LO``
        returned.
+   * - ``rst_n`` falls while a ``LOG_LO`` read waits for its record
+     - The read ends with ``pslverr``. A ``presetn`` reset abandons the read
+       (no APB transfer completes during that reset).
    * - A configuration write while the core is in reset
      - The write completes. The value is sent again when the core leaves reset.
    * - A configuration write while a transfer is in flight

@@ -587,7 +587,8 @@ Burst voting
 
 The time base counts microseconds: a prescaler counts ``clk`` cycles from 0 to
 ``cycles_per_us`` and the 31-bit count ``now`` grows by one on each wrap. It
-starts at zero after a core reset.
+starts at zero after a core reset. A new ``cycles_per_us`` takes effect from
+the next microsecond.
 
 Each stream has a 256x32 vote table. Entry bits: 31 valid, 30:0 time stamp in
 microseconds. The voter keeps per stream a count of valid entries, a write
@@ -620,7 +621,8 @@ therefore, ``vote_count`` new bursts are both necessary and sufficient to raise
 the interrupt again.
 
 The interrupt stays high until it is cleared. After reset the tables are
-invalid, so one burst raises no interrupt.
+invalid, so one burst raises no interrupt when ``vote_count`` is 2 or more
+(with 0 or 1 the first burst raises it, as the rule says).
 
 Register file and crossings
 ---------------------------
