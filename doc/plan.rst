@@ -805,6 +805,41 @@ freely clocked port at 1 GHz), which is the conservative reading, so the grid
 is planned for both together, and every SRAM port clock is gated by its
 access enable.
 
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails on every row
+   * - M5
+     - 0.12
+     - 2.7
+     - ties the rails up to M8, every fifth vertical track pair
+   * - M5 over macros
+     - 0.312
+     - 1.08
+     - reaches the macros' M4 supply pins
+   * - M8
+     - 1.6
+     - 5.4
+     - horizontal straps, VDD and VSS alternating
+   * - M9
+     - 1.6
+     - 10.8
+     - vertical straps and supply pins
+
+M8 runs parallel to the rails, so the rails reach it through the M5 ties
+rather than through via stacks at every row, which would block M3 to M7. The
+M5 ties take 4.4% of M5 and leave the signal layers M2 to M7 otherwise free.
+Each net has 24 M9 supply pins, the straps clipped 5 um below the short north
+edge, at the same coordinates in both revisions. The static IR drop has not
+been measured yet; it comes with the routed design.
+
 Verification
 ------------
 
