@@ -819,7 +819,7 @@ access enable.
    * - M5
      - 0.12
      - 2.7
-     - ties the rails up to M8, every fifth vertical track pair
+     - a VDD and VSS pair that ties the rails up to M8
    * - M5 over macros
      - 0.312
      - 1.08
@@ -835,7 +835,7 @@ access enable.
 
 M8 runs parallel to the rails, so the rails reach it through the M5 ties
 rather than through via stacks at every row, which would block M3 to M7. The
-M5 ties take 4.4% of M5 and leave the signal layers M2 to M7 otherwise free.
+M5 ties take 9% of M5 and leave the signal layers M2 to M7 otherwise free.
 Each net has 24 M9 supply pins, the straps clipped 5 um below the short north
 edge, at the same coordinates in both revisions. The static IR drop has not
 been measured yet; it comes with the routed design.
