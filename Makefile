@@ -26,6 +26,7 @@ COMMON := flow/settings.tcl flow/load.tcl
 TIMING := constraints/func.sdc flow/timing_checks.tcl
 
 .PHONY: all flow synth outline floorplan pdn scan gpl stitch dpl report ir ci ci-flow ci-function ci-tracks \
+  check-reset-x check-reset-x-negative check-vt check-scan-shift check-scan-shift-negative \
   check-floorplan check-floorplan-negative check-revisions clean-rev FORCE
 .DELETE_ON_ERROR:
 
@@ -131,6 +132,29 @@ SIGNOFF_CONFIG := signoff/dfs_detector.toml
 ci:
 	$(MAKE) -j3 --output-sync=target ci-flow ci-function ci-tracks
 	signoff run $(SIGNOFF_CONFIG) --early $(BASE_BUILD)/dpl.odb --out build/signoff/early-ci
+	$(MAKE) check-reset-x check-reset-x-negative check-vt
+
+# Own checks: four-state reset simulation, Vt mix, scan shift through every chain
+check-reset-x:
+	bash scripts/four_state_reset.sh
+
+check-reset-x-negative:
+	@mkdir -p build/checks
+	@if bash scripts/four_state_reset.sh --break > build/checks/four_state_break.log 2>&1; then \
+	  echo "four-state check passed RTL without the pready reset"; false; \
+	else echo "four-state check rejects RTL without the pready reset, as expected"; fi
+
+check-vt: $(BASE_BUILD)/dpl.odb
+	$(OPENROAD) -python -exit scripts/vt_mix.py $(BASE_BUILD)/dpl.odb
+
+check-scan-shift: $(BASE_BUILD)/dpl.odb
+	bash scripts/scan_shift_sim.sh
+
+check-scan-shift-negative: $(BASE_BUILD)/dpl.odb
+	@mkdir -p build/checks
+	@if bash scripts/scan_shift_sim.sh --break=3 --build=build/checks/scan_break > build/checks/scan_break.log 2>&1; then \
+	  echo "scan shift passed a broken chain"; false; \
+	else echo "scan shift rejects a broken chain, as expected"; fi
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function-ci
