@@ -33,6 +33,8 @@ Figures come from the runs named in the last column, on commit `ce2e244`
 | Kept pins | unchanged between revisions | 335 ports and supply pins unchanged | R5 |
 | Line and branch coverage | 90% | 99.7% lines, 99.1% branches | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30, pending), 85% | sign-off mutants |
+| Scan chains | 7 on `clk`, 1 on `pclk`, every chain shifts | 1534 or 1535 flops on `clk`, 458 on `pclk`; all eight flush | R4, `make check-scan-shift` |
+| Control outputs after reset | never unknown | none unknown over 2,000 cycles (four-state Icarus) | `make check-reset-x` |
 | Static IR drop, DRC, LVS, routed timing at SS and FF | sign-off | not run yet | |
 
 ## Status
@@ -45,9 +47,10 @@ scan stitching for both revisions, with the floorplan, scan and pin checks.
 
 Open, and not signed off:
 
-- Clock tree, routing, GDS, the whole `signoff run` and the own scripts that
-  go with it (scan shift simulation, four-state reset simulation, Vt mix,
-  clock skew) have not been run. RTL freeze has not been declared, so the
+- Clock tree, routing, GDS and the whole `signoff run` have not been run, nor
+  the own report of clock skew and insertion delay. The scan shift
+  simulation, the four-state reset simulation and the Vt mix check exist and
+  pass on the placed base revision. RTL freeze has not been declared, so the
   outline in `flow/outline.tcl` is still re-sized from the netlist.
 - Mutants: 25 of 30 caught against a bar of 85%. The five survivors are listed
   with their reasons in `signoff/pending`.
@@ -68,7 +71,9 @@ The test command, which `.ci/run` runs:
 It runs the flow of the base revision through detailed placement with its
 floorplan and scan checks, `signoff run signoff/dfs_detector.toml --only
 lock,design,bench,coverage,mutants`, the `OPEN_TRACKS` builds
-(`tests/run_tracks.sh`), and `signoff run --early` on the placed database.
+(`tests/run_tracks.sh`), `signoff run --early` on the placed database, the
+four-state reset simulation and the Vt mix check. It takes about 11 minutes
+on 15 cores.
 
 Other targets: `make REV=short dpl` places the short revision,
 `make check-revisions` compares the two revisions' pins, `make outline`
