@@ -25,7 +25,7 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open
 COMMON := flow/settings.tcl flow/load.tcl
 TIMING := constraints/func.sdc flow/timing_checks.tcl
 
-.PHONY: all flow synth outline floorplan pdn scan gpl stitch dpl report ir ci ci-flow ci-function ci-tracks \
+.PHONY: all flow synth outline floorplan pdn scan gpl stitch dpl cts grt report ir ci ci-flow ci-function ci-tracks \
   check-reset-x check-reset-x-negative check-vt check-scan-shift check-scan-shift-negative \
   check-floorplan check-floorplan-negative check-revisions clean-rev FORCE
 .DELETE_ON_ERROR:
@@ -86,6 +86,8 @@ $(eval $(call stage,scan,pdn.odb,))
 $(eval $(call stage,gpl,scan.odb,$(TIMING)))
 $(eval $(call stage,stitch,gpl.odb,))
 $(eval $(call stage,dpl,stitch.odb,$(TIMING)))
+$(eval $(call stage,cts,dpl.odb,$(TIMING)))
+$(eval $(call stage,grt,cts.odb,$(TIMING)))
 
 # Placed layout picture
 report: $(BUILD)/reports/placed.png

@@ -71,6 +71,10 @@ macros aside (5,673 um2).
      - 75,584
      - 9,985
 
+R6 (r06_clock_tree_global_route.rst) took R4's base revision through the
+clock tree and global routing: setup WNS -19.4 ps and TNS -515.8 ps at SS,
+hold WNS -32.1 ps at FF, and no overflow (0 of 795,811 tracks over).
+
 The bench figures (frame period 320 cycles, mask latency 168 cycles, no frame
 lost) come from the workload run of every bench build since the front end
 landed, and the coverage and mutant figures from ``signoff run --only

@@ -47,8 +47,11 @@ scan stitching for both revisions, with the floorplan, scan and pin checks.
 
 Open, and not signed off:
 
-- Clock tree, routing, GDS and the whole `signoff run` have not been run, nor
-  the own report of clock skew and insertion delay. The scan shift
+- A first clock tree and global route (run R6, not in CI) reached setup WNS
+  -19.4 ps at SS, hold WNS -32.1 ps at FF and no overflow, with about 178 ps
+  of register skew on `clk` still to remove. Detailed routing, GDS and the
+  whole `signoff run` have not been run, nor the own report of clock skew
+  and insertion delay. The scan shift
   simulation, the four-state reset simulation and the Vt mix check exist and
   pass on the placed base revision. RTL freeze has not been declared, so the
   outline in `flow/outline.tcl` is still re-sized from the netlist.
