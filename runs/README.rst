@@ -1,11 +1,12 @@
 Runs
 ====
 
-One row per run that decided something, failed ones included. Timing is at the
-slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, after
-placement with ideal clocks. No run has reached global routing yet, so there
-is no overflow or DRC figure. Area is the standard cell area after synthesis,
-macros aside (5,673 um2).
+One row per run that decided something, failed ones included. Setup timing is
+at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup
+uncertainty, after placement with ideal clocks (R1 to R5) or after global
+routing with a built tree (R6, hold at FF). No run has reached detailed
+routing, so there is no DRC figure. Area is the standard cell area after
+synthesis, macros aside (5,673 um2).
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +68,16 @@ macros aside (5,673 um2).
      - 0
      - 6.1
      - not routed
+     - not routed
+     - 75,584
+     - 9,985
+   * - R6 (r06_clock_tree_global_route.rst)
+     - as R4, clock tree and global route
+     - global route, base
+     - -19.4
+     - -515.8
+     - -32.1 (FF)
+     - 0
      - not routed
      - 75,584
      - 9,985
