@@ -97,6 +97,10 @@ module overlap_buffer #(
     // Buffer write
     reg        write_enable;
     reg        write_odd;
+    // The word's two halves take their write masks from registers of their own:
+    // one register for the whole 48-bit mask was the worst placed path.
+    reg        write_low_half;
+    reg        write_high_half;
     reg [6:0]  write_word;
     reg [11:0] write_i;
     reg [11:0] write_q;
@@ -109,6 +113,8 @@ module overlap_buffer #(
 
     always @(posedge clk) begin
         write_odd <= sample_number[0];
+        write_low_half <= ~sample_number[0];
+        write_high_half <= sample_number[0];
         write_i <= input_i;
         write_q <= input_q;
     end
@@ -124,7 +130,7 @@ module overlap_buffer #(
             write_word <= write_word + 7'd1;
 
     wire [63:0] write_data = {8'd0, write_q, write_i, 8'd0, write_q, write_i};
-    wire [63:0] write_mask = {8'd0, {24{write_odd}}, 8'd0, {24{~write_odd}}};
+    wire [63:0] write_mask = {8'd0, {24{write_high_half}}, 8'd0, {24{write_low_half}}};
 
     // Request and frame state
     // frame_open: requested and not yet complete, so an error drops the frame
