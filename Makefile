@@ -25,9 +25,9 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open
 COMMON := flow/settings.tcl flow/load.tcl
 TIMING := constraints/func.sdc flow/timing_checks.tcl
 
-.PHONY: all flow synth outline floorplan pdn scan gpl stitch dpl cts grt report ir ci ci-flow ci-function ci-tracks \
+.PHONY: all flow synth outline floorplan pdn scan gpl stitch dpl cts grt drt eco final report ir ci ci-flow ci-function ci-tracks \
   check-reset-x check-reset-x-negative check-vt check-scan-shift check-scan-shift-negative \
-  check-floorplan check-floorplan-negative check-revisions clean-rev FORCE
+  check-floorplan check-floorplan-negative check-revisions clean-rev signoff own-checks check-scan-shift-final FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -88,6 +88,17 @@ $(eval $(call stage,stitch,gpl.odb,))
 $(eval $(call stage,dpl,stitch.odb,$(TIMING)))
 $(eval $(call stage,cts,dpl.odb,$(TIMING)))
 $(eval $(call stage,grt,cts.odb,$(TIMING)))
+$(eval $(call stage,drt,grt.odb,))
+$(eval $(call stage,eco,drt.odb,$(TIMING) flow/extract.tcl))
+
+# Final database, netlist, DEF and GDS
+$(BUILD)/stamps/final.hash: FORCE $(BUILD)/eco.odb
+	@$(STAMP) $@ $(BUILD)/eco.odb flow/final.tcl flow/stream_gds.sh $(COMMON) --word $(REV)
+$(BUILD)/6_final.odb: $(BUILD)/stamps/final.hash
+	$(call openroad_stage,final)
+	@bash flow/stream_gds.sh $(BUILD) || (rm -f $@; false)
+	@$(KLAYOUT_PYTHON) flow/layout_image.py $(BUILD)/6_final.def $(BUILD)/reports/routed.png
+final: $(BUILD)/6_final.odb
 
 # Placed layout picture
 report: $(BUILD)/reports/placed.png
@@ -136,6 +147,19 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(BASE_BUILD)/dpl.odb --out build/signoff/early-ci
 	$(MAKE) check-reset-x check-reset-x-negative check-vt
 
+# Whole sign-off: base revision to GDS, short revision placed, the command and the own scripts.
+# Every part runs even when an earlier one fails; the target fails if any did.
+signoff:
+	$(MAKE) REV=base final
+	$(MAKE) REV=short dpl
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/base || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; exit $$status
+
+own-checks: check-floorplan check-floorplan-negative check-revisions check-vt check-reset-x check-reset-x-negative \
+  check-scan-shift-final check-scan-shift-negative
+
 # Own checks: four-state reset simulation, Vt mix, scan shift through every chain
 check-reset-x:
 	bash scripts/four_state_reset.sh
@@ -151,6 +175,9 @@ check-vt: $(BASE_BUILD)/dpl.odb
 
 check-scan-shift: $(BASE_BUILD)/dpl.odb
 	bash scripts/scan_shift_sim.sh
+
+check-scan-shift-final: $(BASE_BUILD)/6_final.odb
+	bash scripts/scan_shift_sim.sh --db=$(BASE_BUILD)/6_final.odb --build=build/checks/scan_final
 
 check-scan-shift-negative: $(BASE_BUILD)/dpl.odb
 	@mkdir -p build/checks

@@ -29,6 +29,29 @@ set_routing_layers -signal $layer_range -clock M4-[lindex $signal_layers 1]
 set_global_routing_layer_adjustment $layer_range 0.25
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion_grt.rpt -verbose
 set route_time [expr {[clock seconds] - $start}]
+estimate_parasitics -global_routing
+puts [format "grt: before repair, setup WNS %.1f ps, TNS %.1f ps at slow, hold WNS %.1f ps, TNS %.1f ps at fast" \
+  [sta::worst_slack -scene slow -max] [sta::total_negative_slack -scene slow -max] \
+  [sta::worst_slack -scene fast -min] [sta::total_negative_slack -scene fast -min]]
+
+# Repair against the routed estimate
+# Each repair moves or adds cells; the placer legalizes them and only their nets are routed again.
+set start [clock seconds]
+set_dont_use [get_lib_cells [lmap pattern $dont_use {string cat */ $pattern}]]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_grt_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 50
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+optimize_mirroring
+global_route -end_incremental -congestion_report_file $report_dir/congestion_grt_timing.rpt
+check_placement -verbose
+set repair_time [expr {[clock seconds] - $start}]
 write_guides $build_dir/grt.guide
 write_db $build_dir/grt.odb
 
@@ -43,7 +66,7 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -f
 report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -digits 1 >> $report_dir/timing_grt.rpt
 report_path_units grt
 report_vt_mix grt
-puts "grt: $route_time s to route, [expr {[clock seconds] - $start}] s with timing"
+puts "grt: $route_time s to route, $repair_time s to repair"
 
 # Congestion hot spots
 # Usage over capacity of the signal layers, summed over 10 um tiles; the 20 fullest are listed.

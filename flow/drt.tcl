@@ -1,0 +1,32 @@
+# Detailed routing and filler cells
+source flow/load.tcl
+
+# The flow's thread count is set in settings.tcl; a shared machine can lower it here
+if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
+load_checkpoint grt
+if {![grt::have_routes]} { fail "grt.odb holds no global routes" }
+
+# Fillers and decaps
+# Placed ahead of routing, so that the router sees their M1 shapes and leaves no spacing fault to them.
+set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Route
+set start [clock seconds]
+set layer_range [join $signal_layers -]
+set_routing_layers -signal $layer_range -clock M4-[lindex $signal_layers 1]
+detailed_route -output_drc $report_dir/drc_drt.rpt -output_maze $build_dir/maze.log \
+  -droute_end_iter 64 -verbose 1
+set route_time [expr {[clock seconds] - $start}]
+
+# Antennas
+# The kit's technology LEF has no antenna rules, so this finds nothing; it runs so that a kit with
+# rules would show them here.
+check_antennas -report_file $report_dir/antenna_drt.rpt
+
+set markers [drt::detailed_route_num_drvs]
+puts "drt: $markers router violations, $route_time s to route"
+write_db $build_dir/drt.odb

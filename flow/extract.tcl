@@ -1,0 +1,6 @@
+# Parasitic extraction of one checkpoint into a SPEF beside it
+source flow/load.tcl
+set stage $::env(EXTRACT_STAGE)
+load_checkpoint $stage
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/$stage.spef
