@@ -50,3 +50,58 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after placement"
+
+# Structure
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers sit at word addresses and the byte bits of paddr are ignored (DFS detector interface, section Ports)"
+
+# Crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["config_request", "config_acknowledge", "status_request", "status_acknowledge", "log_request", "log_acknowledge"]
+reason = "request and acknowledge toggles of the configuration, status and log read channels, each into a sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset pin clears its two reset_sync instances, one in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in test_mode the pins bypass the reset synchronizers and drive the synchronous resets directly, and during shift the scan flops take SI instead"
+
+[[crossing]]
+scheme = "qualified"
+from = ["config_snapshot"]
+reason = "configuration snapshot, held from its request toggle to the acknowledge and captured through u_config_gate on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["status_word"]
+reason = "status word, held from its request toggle to the acknowledge and loaded into the APB copy on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["log_index"]
+reason = "log read address, held while a read is in flight and taken by the pulse log on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["log_record"]
+reason = "log record, held until the next read and taken into prdata and log_high on the synchronized acknowledge"
+
+# Supply feed
+
+[power]
+# Bumps 50 um apart on each rail, in rows at y = 35 and 85 um with VSS offset 25 um in x, each on its nearest M9 strap
+sources.VDD = [["M9", 8.48, 35], ["M9", 51.68, 35], ["M9", 105.68, 35], ["M9", 159.68, 35], ["M9", 202.88, 35], ["M9", 256.88, 35],
+               ["M9", 8.48, 85], ["M9", 51.68, 85], ["M9", 105.68, 85], ["M9", 159.68, 85], ["M9", 202.88, 85], ["M9", 256.88, 85]]
+sources.VSS = [["M9", 35.48, 35], ["M9", 78.68, 35], ["M9", 132.68, 35], ["M9", 175.88, 35], ["M9", 229.88, 35],
+               ["M9", 35.48, 85], ["M9", 78.68, 85], ["M9", 132.68, 85], ["M9", 175.88, 85], ["M9", 229.88, 85]]
