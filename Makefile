@@ -27,7 +27,7 @@ TIMING := constraints/func.sdc flow/timing_checks.tcl
 
 .PHONY: all flow synth outline floorplan pdn scan gpl stitch dpl cts grt drt eco final report ir ci ci-flow ci-function ci-tracks \
   check-reset-x check-reset-x-negative check-vt check-scan-shift check-scan-shift-negative \
-  check-floorplan check-floorplan-negative check-revisions clean-rev signoff own-checks check-scan-shift-final FORCE
+  check-floorplan check-floorplan-negative check-revisions clean-rev signoff own-checks check-scan-shift-final check-clock check-clock-negative FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -158,7 +158,7 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; exit $$status
 
 own-checks: check-floorplan check-floorplan-negative check-revisions check-vt check-reset-x check-reset-x-negative \
-  check-scan-shift-final check-scan-shift-negative
+  check-scan-shift-final check-scan-shift-negative check-clock check-clock-negative
 
 # Own checks: four-state reset simulation, Vt mix, scan shift through every chain
 check-reset-x:
@@ -184,6 +184,31 @@ check-scan-shift-negative: $(BASE_BUILD)/dpl.odb
 	@if bash scripts/scan_shift_sim.sh --break=3 --build=build/checks/scan_break > build/checks/scan_break.log 2>&1; then \
 	  echo "scan shift passed a broken chain"; false; \
 	else echo "scan shift rejects a broken chain, as expected"; fi
+
+# Own report of clock insertion delay and skew, SRAM clock pins included
+CLOCK_DB ?= $(BASE_BUILD)/6_final.odb
+CLOCK_PARASITICS ?= $(if $(filter %grt.odb,$(CLOCK_DB)),global_route,extraction)
+check-clock:
+	@mkdir -p build/checks/clock && rm -f build/checks/clock/clock_summary.txt
+	@CLOCK_DB=$(CLOCK_DB) CLOCK_DIR=build/checks/clock CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
+	  $(OPENROAD) -exit -no_init -threads 4 scripts/clock_tree_report.tcl > build/checks/clock/report.log 2>&1 \
+	  || (tail -n 30 build/checks/clock/report.log; false)
+	@cat build/checks/clock/clock_summary.txt
+
+# The same report must fail on a copy of the database with one SRAM clock pin disconnected
+check-clock-negative:
+	@mkdir -p build/checks/clock_negative
+	@INPUT_DB=$(CLOCK_DB) OUTPUT_DB=build/checks/clock_negative/broken_pin.odb BREAK_PIN=u_log.u_bank2.u_macro/clk \
+	  $(OPENROAD) -exit -no_init scripts/break_clock_pin.tcl > build/checks/clock_negative/break_pin.log 2>&1 \
+	  || (tail -n 30 build/checks/clock_negative/break_pin.log; false)
+	@if CLOCK_DB=build/checks/clock_negative/broken_pin.odb CLOCK_DIR=build/checks/clock_negative \
+	    CLOCK_PARASITICS=$(CLOCK_PARASITICS) $(OPENROAD) -exit -no_init -threads 4 scripts/clock_tree_report.tcl \
+	    > build/checks/clock_negative/report.log 2>&1; then \
+	  echo "clock tree report passed a database with u_log.u_bank2.u_macro/clk disconnected"; false; \
+	elif grep -q "^FAIL clock sinks without a rising clock arrival: u_log.u_bank2.u_macro/clk$$" build/checks/clock_negative/report.log; then \
+	  grep "^FAIL" build/checks/clock_negative/report.log; \
+	  echo "clock tree report rejects u_log.u_bank2.u_macro/clk disconnected, as expected"; \
+	else tail -n 30 build/checks/clock_negative/report.log; echo "clock tree report failed for another reason"; false; fi
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function-ci

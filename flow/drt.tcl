@@ -8,8 +8,13 @@ if {![grt::have_routes]} { fail "grt.odb holds no global routes" }
 
 # Fillers and decaps
 # Placed ahead of routing, so that the router sees their M1 shapes and leaves no spacing fault to them.
-set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each Vt flavor needs fillers of its own implant
+set filler_cells {}
+foreach flavor {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
