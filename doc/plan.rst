@@ -770,6 +770,41 @@ revision's core is 117.720 um high (53.95%), 11.9 um lower. This is about
 design has about 75,000 cells rather than 50,000. The outline is frozen with
 the RTL.
 
+RTL freeze. The RTL is frozen at commit 7bb032a, the last change being the
+overlap buffers' write mask, which the placed timing called for. Its netlist
+has 9,982.3 um2 of standard cells, 10,798.8 um2 once its 11,200 flops are scan
+flops, and 5,673.2 um2 of macros. It gives the same outline as the netlist
+before it, since the extra 1 um2 stays within one site and row step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Core (um)
+     - Core area (um2)
+     - Die (um)
+     - Die area (um2)
+     - Starting utilization
+   * - ``base``
+     - 259.362 x 129.600
+     - 33,613.3
+     - 261.522 x 131.760
+     - 34,458.1
+     - 49.00%
+   * - ``short``
+     - 259.362 x 117.720
+     - 30,532.1
+     - 261.522 x 119.880
+     - 31,351.3
+     - 53.95%
+
+The core area is the cell and macro area over 49%. The height is the square
+root of half that area, rounded to the 0.27 um rows, and the width is the area
+over the height, rounded to the 0.054 um sites. The short core keeps the width
+and takes the height that gives 54%, rounded to the rows. The die adds the 1.08 um core margin on
+every side. Later RTL changes need a reason from a report, a review or a
+failing test.
+
 ::
 
         north: test_mode scan_en scan_in scan_out (strip lost in short)
@@ -793,7 +828,9 @@ clock, reset and APB pins sit between OB1 and that row.
 
 West, east and south pins lie at least 5 um below the ``short`` north edge
 from the first run, so they keep their coordinates in both revisions. North
-pins follow the north edge. Signals route on M1 to M7.
+pins follow the north edge. Signals route on M1 to M7. M1 holds only the cell
+pins and rails, so the router starts at M2. Clock nets route on M4 to M7, and
+the tree is built and timed with the M5 wire model.
 
 Power grid. The grid uses the M1 and M2 rails and straps on M8 and M9, with
 straps over the macros to reach their M4 supply pins. It is fed at the block's
