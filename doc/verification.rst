@@ -155,8 +155,11 @@ All runs use ``+period_ns`` for the ``clk`` period, and ``pclk`` is 10 ns.
      - R6, R11, throughput and latency bounds
      - two or more masks per stream
    * - ``tracks``
-     - case tracks16: 32 emitters per stream at the default 16 slots
-     - R1, ``DROPPED`` rule
+     - case tracks16: 32 emitters per stream at the default 16 slots;
+       ``FRAMES0`` and ``FRAMES1`` polled during the stimulus, and no count
+       may be read before its mask has left the pins or within three ``pclk``
+       periods after it
+     - R1, ``DROPPED`` rule, status channel
      - dropped runs, no lost frame
    * - ``jitter``
      - jitter, off-grid samples, gaps, a stream stopping with an open pulse
@@ -230,6 +233,15 @@ default configuration from ``presetn`` rising until the rewrite has completed,
 so the case must not depend on its settings there. The bench rewrites only the
 registers that differ from their defaults, which takes 330 ``clk`` cycles when
 only ``TIMEBASE`` differs and about 60 cycles more for each further register.
+
+The three-period bound of the ``tracks`` run follows from the status channel
+(*DFS detector specification*, section Register file and crossings). The core
+holds its status word from the request toggle until the acknowledge, the APB
+side sees the toggle two ``pclk`` periods later at the earliest, and a read
+returns the captured copy from the next ``pclk`` edge on. The bench measures
+from the mask at the pins to the ``pclk`` edge that completes the read. On the
+RTL the youngest count read is 54.5 ns old, while a status word that is
+reloaded in every cycle shows a count 24.5 ns after its mask and fails the run.
 
 OPEN_TRACKS builds
 ------------------

@@ -39,6 +39,11 @@ localparam int READY_EARLIEST = 256;
 localparam int READY_LATEST = 3000;
 localparam int APB_WAIT_LIMIT = 200;
 
+// A count is at least three pclk periods old when it is read, because the status word is held from its request
+// toggle, the toggle needs two pclk periods to be seen, and a read returns the captured copy from the next pclk
+// edge on.
+localparam realtime STATUS_AGE_MIN = 30.0;
+
 // Threads drive pins this long after the pclk edge, because Verilator runs their non-blocking assignments as blocking ones
 localparam realtime PIN_SKEW = 1.0;
 
@@ -390,6 +395,7 @@ bit track_frames = 1'b0;
 int mask_count [2];
 longint unsigned mask_first [2];
 longint unsigned mask_last [2];
+realtime mask_times [2][$];
 int worst_latency = 0;
 int waited_frames = 0;
 int collisions = 0;
@@ -455,6 +461,7 @@ task automatic clear_play();
         mask_count[s] = 0;
         mask_first[s] = 0;
         mask_last[s] = 0;
+        mask_times[s].delete();
         frames_done[s] = 0;
         errors_seen[s] = 0;
     end
@@ -628,6 +635,7 @@ task automatic take_mask(input int s, input bit [127:0] bits, input longint unsi
     if (n == 0)
         mask_first[s] = c;
     mask_last[s] = c;
+    mask_times[s].push_back($realtime);
     mask_count[s]++;
 
     if (track_frames) begin
@@ -785,6 +793,7 @@ bit [31:0] result_data;
 bit result_error;
 int result_waits;
 bit result_aborted;
+realtime result_time;
 
 // A write may wait only while a configuration transfer can be in flight
 function automatic bit apb_quiet();
@@ -830,6 +839,7 @@ task automatic apb_serve();
             end
             if (pready) begin
                 result_data = prdata;
+                result_time = $realtime;
                 result_error = pslverr;
                 break;
             end

@@ -75,11 +75,41 @@ task automatic test_workload();
     $display("FIGURE frames_lost %0d", lost0 + lost1);
 endtask
 
+// Frame counters polled against the masks at the pins
+task automatic frames_poller();
+    int polls = 0;
+    realtime youngest = 1.0e9;
+    for (int n = 0; !stimulus_done; n++) begin
+        int s = n % 2;
+        bit [31:0] frames;
+        int shown;
+        apb_read(s ? ADDR_FRAMES1 : ADDR_FRAMES0, frames);
+        shown = int'(frames[15:0]);
+        if (shown > mask_times[s].size()) begin
+            fail($sformatf("FRAMES%0d reads %0d with only %0d masks of stream %0d sent", s, shown, mask_times[s].size(), s));
+        end else if (shown > 0) begin
+            realtime age = result_time - mask_times[s][shown - 1];
+            if (age < STATUS_AGE_MIN)
+                fail($sformatf("FRAMES%0d reads %0d only %0.1f ns after that mask was sent", s, shown, age));
+            if (age < youngest)
+                youngest = age;
+        end
+        polls++;
+        repeat ($urandom % 4) @(posedge pclk);
+    end
+    if (polls < 100)
+        fail($sformatf("only %0d FRAMES polls during the run", polls));
+    $display("FRAMES polls during the run: %0d, youngest count read %0.1f ns after its mask", polls, youngest);
+endtask
+
 // Standard runs with what each case must contain
 task automatic test_tracks();
     require(counts[10] + counts[11] > 0, "no run is dropped for want of a track slot");
     require(counts[12] == 0 && counts[13] == 0, "the case expects lost frames");
     prepare_case();
+    fork
+        frames_poller();
+    join_none
     play_case();
 endtask
 
