@@ -93,7 +93,7 @@ $(eval $(call stage,eco,drt.odb,$(TIMING) flow/extract.tcl))
 
 # Final database, netlist, DEF and GDS
 $(BUILD)/stamps/final.hash: FORCE $(BUILD)/eco.odb
-	@$(STAMP) $@ $(BUILD)/eco.odb flow/final.tcl flow/stream_gds.sh $(COMMON) --word $(REV)
+	@$(STAMP) $@ $(BUILD)/eco.odb flow/final.tcl flow/eco_grid.tcl flow/stream_gds.sh $(COMMON) --word $(REV)
 $(BUILD)/6_final.odb: $(BUILD)/stamps/final.hash
 	$(call openroad_stage,final)
 	@bash flow/stream_gds.sh $(BUILD) || (rm -f $@; false)
