@@ -27,7 +27,7 @@ TIMING := constraints/func.sdc flow/timing_checks.tcl
 
 .PHONY: all flow synth outline floorplan pdn scan gpl stitch dpl cts grt drt eco final report ir ci ci-flow ci-function ci-tracks \
   check-reset-x check-reset-x-negative check-vt check-scan-shift check-scan-shift-negative \
-  check-floorplan check-floorplan-negative check-revisions clean-rev signoff own-checks check-scan-shift-final check-clock check-clock-negative FORCE
+  check-floorplan check-floorplan-negative check-revisions clean-rev signoff own-checks check-scan-shift-final check-clock check-clock-negative check-vt-final check-vt-negative check-revisions-negative FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -134,6 +134,16 @@ check-revisions:
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --revision short --compare build/base/dpl.odb \
 	  build/short/dpl.odb build/short/scan_chains.txt
 
+# The pin comparison must fail on a copy of the base revision with one pin moved
+check-revisions-negative: check-floorplan-negative
+	@if $(OPENROAD) -python -exit scripts/check_floorplan.py --start $(BASE_BUILD)/scan.odb --compare build/short/dpl.odb \
+	    $(BASE_BUILD)/negative/moved_pin.odb $(BASE_BUILD)/scan_chains.txt > $(BASE_BUILD)/negative/compare.log 2>&1; then \
+	  echo "pin comparison passed a database with rx0_valid moved"; false; \
+	elif grep -q "^FAIL pins against the other revision" $(BASE_BUILD)/negative/compare.log; then \
+	  grep "^FAIL pins against" $(BASE_BUILD)/negative/compare.log; \
+	  echo "pin comparison rejects a moved rx0_valid, as expected"; \
+	else cat $(BASE_BUILD)/negative/compare.log; echo "pin comparison failed for another reason"; false; fi
+
 # Continuous integration: base revision through placement, with its checks
 ci-flow:
 	$(MAKE) REV=base dpl report
@@ -157,7 +167,7 @@ signoff:
 	$(MAKE) -k own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; exit $$status
 
-own-checks: check-floorplan check-floorplan-negative check-revisions check-vt check-reset-x check-reset-x-negative \
+own-checks: check-floorplan check-floorplan-negative check-revisions check-revisions-negative check-vt-final check-vt-negative check-reset-x check-reset-x-negative \
   check-scan-shift-final check-scan-shift-negative check-clock check-clock-negative
 
 # Own checks: four-state reset simulation, Vt mix, scan shift through every chain
@@ -172,6 +182,18 @@ check-reset-x-negative:
 
 check-vt: $(BASE_BUILD)/dpl.odb
 	$(OPENROAD) -python -exit scripts/vt_mix.py $(BASE_BUILD)/dpl.odb
+
+check-vt-final: $(BASE_BUILD)/6_final.odb
+	$(OPENROAD) -python -exit scripts/vt_mix.py $(BASE_BUILD)/6_final.odb
+
+# The same check must fail when the limit lies below the placed share
+check-vt-negative: $(BASE_BUILD)/dpl.odb
+	@mkdir -p build/checks
+	@if $(OPENROAD) -python -exit scripts/vt_mix.py --limit 1 $(BASE_BUILD)/dpl.odb > build/checks/vt_negative.log 2>&1; then \
+	  echo "Vt mix check passed a 1% SLVT limit"; false; \
+	elif grep -q "^FAIL: SLVT is" build/checks/vt_negative.log; then \
+	  echo "Vt mix check rejects a 1% SLVT limit, as expected"; \
+	else cat build/checks/vt_negative.log; echo "Vt mix check failed for another reason"; false; fi
 
 check-scan-shift: $(BASE_BUILD)/dpl.odb
 	bash scripts/scan_shift_sim.sh
