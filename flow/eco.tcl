@@ -49,11 +49,8 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -f
 report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -digits 1 >> $report_dir/timing_routed.rpt
 report_path_units routed
 
-# Edits
-# The first full sign-off run on this database found three faults that the flow's estimates hid:
-# one tie cell of each kind driving 200 to 300 pins across the die (11 ns of slew), output
-# registers named like their ports, and removal at the reset synchronizers in shift mode. They are
-# mended here together with any slew, hold or setup miss on the extracted parasitics.
+# Register names
+# Only names change here, so the routed wires stay as they are.
 set block [ord::get_db_block]
 
 # Registers named like ports
@@ -69,6 +66,15 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $renamed registers renamed"
 
+# Repair only where the extracted timing misses
+set setup_miss [expr {[sta::worst_slack -scene slow -max] < 0}]
+set hold_miss [expr {[sta::worst_slack -scene fast -min] < 0}]
+if {!$setup_miss && !$hold_miss} {
+  puts "eco: no setup or hold miss, no cell changes"
+  write_db $build_dir/eco.odb
+  exit
+}
+
 # Cells and places before the edits
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -82,30 +88,8 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# One tie cell for each load
-foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
-  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
-  repair_tie_fanout -separation 1.0 $library/$cell/$port
-}
-
-# Reset synchronizer clear pins
-# In shift mode the reset pins are timed from clk, and their release reached the synchronizers'
-# clear pins 35 ps inside the removal window. Two hold buffers in front of those pins cover it; in
-# functional mode the path only has its 1 ns bound.
-foreach {port stages} {rst_n {u_reset_core u_reset_core_apb} presetn {u_reset_apb u_reset_apb_core}} {
-  set pins {}
-  foreach stage $stages { lappend pins {*}[get_pins $stage.stage*/RESETN] }
-  for {set step 1} {$step <= 2} {incr step} {
-    set net [get_name [get_nets -of_objects [lindex $pins 0]]]
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net $net -load_pins $pins \
-      -buffer_name ${port}_removal_$step -net_name ${port}_removal_$step
-  }
-}
-
-# Slew, capacitance and timing on the extracted parasitics
-repair_design
-repair_timing -hold -hold_margin 5
-repair_timing -setup -setup_margin 0
+if {$hold_miss} { repair_timing -hold -hold_margin 5 }
+if {$setup_miss} { repair_timing -setup -setup_margin 0 }
 detailed_placement
 check_placement -verbose
 

@@ -13,3 +13,24 @@ foreach via [[ord::get_db_block] getVias] {
   lappend shrunk [$via getName]
 }
 puts "eco: [llength $shrunk] supply via definitions cut to four rows"
+
+# pdngen also bridges the M6 landings of each stack with a fill shape of the stack's full height
+set bridges 0
+set tall [expr {round(0.64 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+      if {[$box getWireShapeType] ne "DRCFILL"} continue
+      set y_low [$box yMin]
+      set y_high [$box yMax]
+      if {$y_high - $y_low <= $tall} continue
+      set middle [expr {($y_low + $y_high) / 2}]
+      odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {$middle - 198}] [$box xMax] [expr {$middle + 198}] DRCFILL
+      odb::dbSBox_destroy $box
+      incr bridges
+    }
+  }
+}
+puts "eco: $bridges M6 fill shapes cut to the four-row landing"

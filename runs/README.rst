@@ -3,10 +3,11 @@ Runs
 
 One row per run that decided something, failed ones included. Setup timing is
 at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup
-uncertainty, after placement with ideal clocks (R1 to R5) or after global
-routing with a built tree (R6, hold at FF). No run has reached detailed
-routing, so there is no DRC figure. Area is the standard cell area after
-synthesis, macros aside (5,673 um2).
+uncertainty, after placement with ideal clocks (R1 to R5), after global
+routing with a built tree (R6, hold at FF), or from the whole sign-off run on
+the routed database (R7 on, hold at FF, DRC from the kit's deck). Area is the
+standard cell area after synthesis, macros aside (5,673 um2); from R7 on the
+placed standard cell area after routing is given in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +82,16 @@ synthesis, macros aside (5,673 um2).
      - not routed
      - 75,584
      - 9,985
+   * - R7 (r07_first_routed_signoff.rst)
+     - RTL frozen at 7bb032a, flow of 4804121
+     - GDS, whole sign-off run (FAIL)
+     - +8.4
+     - 0
+     - +0.1 (func), -35.3 (shift removal)
+     - 0
+     - 1,074 M6.W.2 markers in 76 of 378 windows
+     - 75,591
+     - 9,981 (11,808)
 
 R6 (r06_clock_tree_global_route.rst) took R4's base revision through the
 clock tree and global routing: setup WNS -19.4 ps and TNS -515.8 ps at SS,

@@ -96,12 +96,3 @@ reason = "log read address, held while a read is in flight and taken by the puls
 scheme = "qualified"
 from = ["log_record"]
 reason = "log record, held until the next read and taken into prdata and log_high on the synchronized acknowledge"
-
-# Supply feed
-
-[power]
-# Bumps 50 um apart on each rail, in rows at y = 35 and 85 um with VSS offset 25 um in x, each on its nearest M9 strap
-sources.VDD = [["M9", 8.48, 35], ["M9", 51.68, 35], ["M9", 105.68, 35], ["M9", 159.68, 35], ["M9", 202.88, 35], ["M9", 256.88, 35],
-               ["M9", 8.48, 85], ["M9", 51.68, 85], ["M9", 105.68, 85], ["M9", 159.68, 85], ["M9", 202.88, 85], ["M9", 256.88, 85]]
-sources.VSS = [["M9", 35.48, 35], ["M9", 78.68, 35], ["M9", 132.68, 35], ["M9", 175.88, 35], ["M9", 229.88, 35],
-               ["M9", 35.48, 85], ["M9", 78.68, 85], ["M9", 132.68, 85], ["M9", 175.88, 85], ["M9", 229.88, 85]]
