@@ -92,6 +92,26 @@ placed standard cell area after routing is given in brackets.
      - 1,074 M6.W.2 markers in 76 of 378 windows
      - 75,591
      - 9,981 (11,808)
+   * - R8 (r08_routed_eco.rst)
+     - R7 with registers renamed and supply vias cut (ECO)
+     - GDS, whole sign-off run (FAIL)
+     - +8.4
+     - 0
+     - +0.1 (func), -35.3 (shift removal)
+     - 0
+     - 1,074 M6.W.2 markers (fill shapes)
+     - 75,591
+     - 9,981 (11,808)
+   * - R9 (r08_routed_eco.rst)
+     - R8 with the M6 fill shapes cut, IR fed at the block pins
+     - GDS, whole sign-off run (OPEN)
+     - +8.4
+     - 0
+     - +0.1 (func), -35.3 (shift removal)
+     - 0
+     - 0 in 76 of 378 windows
+     - 75,591
+     - 9,981 (11,808)
 
 R6 (r06_clock_tree_global_route.rst) took R4's base revision through the
 clock tree and global routing: setup WNS -19.4 ps and TNS -515.8 ps at SS,
@@ -101,3 +121,7 @@ The bench figures (frame period 320 cycles, mask latency 168 cycles, no frame
 lost) come from the workload run of every bench build since the front end
 landed, and the coverage and mutant figures from ``signoff run --only
 lock,design,bench,coverage,mutants`` on the same RTL.
+
+runs/signoff.csv is written by ``signoff run signoff/dfs_detector.toml
+--record`` and holds the main figures of R9, against which later whole runs
+are compared.

@@ -116,14 +116,9 @@ Causes
   against the deck's 0.64 um maximum. The deck ran on 76 of 378 windows and
   found 1,074 such markers; the database has 11,222 such shapes.
 
-Fixes, in the ECO stage (flow/eco.tcl) and in flow/eco_grid.tcl, run as R8:
-the registers that share a port's name are renamed, ``repair_tie_fanout``
-gives each load its own tie cell, two hold buffers go in front of each reset
-synchronizer's clear pins, ``repair_design`` and hold repair run on the
-extracted parasitics, and every supply via stack of more than four cut rows
-is cut to four rows (0.40 um of M6). In the next full pass these belong in
-synthesis, the floorplan and pdn.tcl (``add_pdn_connect -max_rows 4``, which
-gave 0.40 um on a trial of the pdn stage).
+What followed is in R8: the register names and the via stacks were mended on
+the routed database, while the tie cells and the reset release need new
+cells, whose ECO routing took as long as the first route and was stopped.
 
 Not judged in this run: power and IR drop (the power run stopped on the
 parasitics), antenna (the kit has no antenna rules).
