@@ -278,3 +278,47 @@ from the project root, with these plusargs:
 The bench includes tb/dfs_bench.svh by its path from the project root, reads
 tests/cases/ and writes nothing. Its watchdog ends a run after three times the
 stimulus length plus 1.5 ms of simulated time.
+
+Own checks
+----------
+
+Sign-off judges the bench, coverage, mutants, both netlists, timing and the
+layout. The project's own scripts cover what it does not measure, and each
+has a negative run that must fail on a broken input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+     - Negative run
+     - Last result
+   * - ``check-scan-shift-final``
+     - a shift of 1,599 ``scan_en`` cycles through all eight chains of the
+       routed netlist, each chain flushing after exactly its length
+     - chain 3 cut
+     - pass on R8's final database (494 s)
+   * - ``check-reset-x``
+     - four-state Icarus run of the RTL: no control output is unknown from
+       the reset on, over 2,000 ``clk`` cycles
+     - ``pready`` reset removed
+     - pass in CI
+   * - ``check-vt-final``
+     - SLVT at most 35% of the standard cells
+     - a 1% limit
+     - 8.33% on R8's final database
+   * - ``check-floorplan``
+     - starting utilization, macro keep-outs and halos, pin sides and
+       windows, supply pins, macro orientation, chains, routing layers
+     - ``rx0_valid`` moved to the east edge
+     - pass on the placed base revision
+   * - ``check-revisions``
+     - ports and M9 supply pins equal between the two revisions
+     - the same moved pin
+     - 335 unchanged, 18 north pins follow the edge
+   * - ``check-clock``
+     - report of clock insertion delay and skew at every register, clock
+       gate and SRAM clock pin, per clock and corner; fails on a sink with
+       no clock arrival
+     - one SRAM clock pin disconnected
+     - ``clk`` registers 315 to 384 ps at SS, SRAM pins 376 to 403 ps
