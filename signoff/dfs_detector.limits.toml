@@ -94,3 +94,10 @@ max = 200
 [[goal]]
 figure = "bench_frames_lost"
 max = 0
+
+# Outline, fixed at RTL freeze: the base die of 261.522 x 131.760 um gives 49% starting
+# utilization; the short revision keeps its width and south edge and lies inside it
+
+[[goal]]
+figure = "die_area_um2"
+max = 34459
