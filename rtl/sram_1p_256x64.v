@@ -14,14 +14,15 @@ module sram_1p_256x64 (
     wire [63:0] macro_read_data;
     reg         read_pending;
 
-    // No macro access during reset, when the enable may still be unknown
-    wire macro_enable = enable & ~reset;
+    // No macro access during reset, when the enable may still be unknown, nor during scan
+    // shift, when the enable follows scan data: the macro is held idle while scan_en is 1
+    wire macro_enable = enable & ~reset & ~scan_en;
 
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (enable),
-        .reset       (reset),
-        .test_enable (scan_en),
+        .enable      (enable & ~scan_en),
+        .reset       (reset & ~scan_en),
+        .test_enable (1'b0),
         .gated_clk   (macro_clock)
     );
 

@@ -17,24 +17,25 @@ module sram_1r1w_32x46 (
     wire [45:0] macro_read_data;
     reg         read_pending;
 
-    // No macro access during reset, when the enables may still be unknown
-    wire macro_read_enable = read_enable & ~reset;
-    wire macro_write_enable = write_enable & ~reset;
+    // No macro access during reset, when the enables may still be unknown, nor during scan
+    // shift, when the enables follow scan data: the macro is held idle while scan_en is 1
+    wire macro_read_enable = read_enable & ~reset & ~scan_en;
+    wire macro_write_enable = write_enable & ~reset & ~scan_en;
 
-    // Port clocks
+    // Port clocks, closed during scan shift
     clock_gate u_read_gate (
         .clk         (clk),
-        .enable      (read_enable),
-        .reset       (reset),
-        .test_enable (scan_en),
+        .enable      (read_enable & ~scan_en),
+        .reset       (reset & ~scan_en),
+        .test_enable (1'b0),
         .gated_clk   (read_clock)
     );
 
     clock_gate u_write_gate (
         .clk         (clk),
-        .enable      (write_enable),
-        .reset       (reset),
-        .test_enable (scan_en),
+        .enable      (write_enable & ~scan_en),
+        .reset       (reset & ~scan_en),
+        .test_enable (1'b0),
         .gated_clk   (write_clock)
     );
 

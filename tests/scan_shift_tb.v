@@ -8,6 +8,7 @@ module scan_shift_tb;
 
     reg          clk = 1'b0;
     reg          pclk = 1'b0;
+    reg          scan_en = 1'b1;
     reg  [7:0]   scan_in = 8'd0;
     wire [7:0]   scan_out;
 
@@ -42,7 +43,7 @@ module scan_shift_tb;
         .pready       (),
         .pslverr      (),
         .test_mode    (1'b1),
-        .scan_en      (1'b1),
+        .scan_en      (scan_en),
         .scan_in      (scan_in),
         .scan_out     (scan_out)
     );
@@ -58,6 +59,17 @@ module scan_shift_tb;
     reg [CHAINS-1:0] seen [0:DEPTH-1];
 
     reg [31:0] lfsr [0:CHAINS-1];
+
+    // SRAM macro pins, listed by the script from the netlist
+    scan_shift_macros macros (
+        .clk     (clk),
+        .scan_en (scan_en)
+    );
+
+    integer macro_count;
+    integer clock_toggles;
+    integer enables_high;
+    integer pins_unknown;
 
     integer k;
     integer n;
@@ -167,11 +179,68 @@ module scan_shift_tb;
         end
 
         $display("SHIFT %0d cycles of 10 ns, margin %0d", cycles, margin);
-        if (failed_chains == 0)
+
+        // Macros
+        macros.report(macro_count, clock_toggles, enables_high, pins_unknown);
+        $display("MACROS %0d macros, %0d clock toggles, %0d enable samples high, %0d pin samples unknown",
+                 macro_count, clock_toggles, enables_high, pins_unknown);
+
+        if (failed_chains == 0 && clock_toggles + enables_high + pins_unknown == 0)
             $display("RESULT PASS");
         else
-            $display("RESULT FAIL: %0d of %0d chains do not flush", failed_chains, CHAINS);
+            $display("RESULT FAIL: %0d of %0d chains do not flush, %0d macro events during shift",
+                     failed_chains, CHAINS, clock_toggles + enables_high + pins_unknown);
         $finish;
     end
+
+endmodule
+
+// Shift activity on one SRAM macro clock or enable pin
+module macro_pin_watch #(
+    parameter NAME = "",
+    parameter CLOCK = 0
+) (
+    input wire clk,
+    input wire scan_en,
+    input wire pin
+);
+
+    integer toggles = 0;
+    integer high = 0;
+    integer unknown = 0;
+    realtime first = 0;
+
+    // Clock pins hold still. Time zero is skipped, where every net leaves x.
+    always @(pin)
+        if (CLOCK && scan_en === 1'b1 && $realtime > 0) begin
+            if (toggles + high + unknown == 0)
+                first = $realtime;
+            toggles = toggles + 1;
+        end
+
+    // Enable pins are low, and no pin is unknown, at both clk edges
+    always @(clk)
+        if (scan_en === 1'b1) begin
+            if (pin === 1'bx || pin === 1'bz) begin
+                if (toggles + high + unknown == 0)
+                    first = $realtime;
+                unknown = unknown + 1;
+            end else if (!CLOCK && pin === 1'b1) begin
+                if (toggles + high + unknown == 0)
+                    first = $realtime;
+                high = high + 1;
+            end
+        end
+
+    task report(inout integer clock_toggles, inout integer enables_high, inout integer pins_unknown);
+        begin
+            if (toggles + high + unknown != 0)
+                $display("MACRO %0s: %0d toggles, %0d samples high, %0d samples unknown, first at %t",
+                         NAME, toggles, high, unknown, first);
+            clock_toggles = clock_toggles + toggles;
+            enables_high = enables_high + high;
+            pins_unknown = pins_unknown + unknown;
+        end
+    endtask
 
 endmodule
