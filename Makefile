@@ -6,6 +6,7 @@ BASE_BUILD ?= build/base
 DESIGN_JSON ?= design.json
 OUTLINE ?= flow/outline.tcl
 THREADS := 8
+DRT_THREADS := 12
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -25,19 +26,22 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open
 COMMON := flow/settings.tcl flow/load.tcl
 TIMING := constraints/func.sdc flow/timing_checks.tcl
 
-.PHONY: all flow synth outline floorplan pdn scan gpl stitch dpl cts grt drt eco final report ir ci ci-flow ci-function ci-tracks \
+.PHONY: all flow synth outline floorplan pdn scan gpl stitch dpl cts shift grt drt eco final report ir ci ci-flow ci-function ci-tracks \
   check-reset-x check-reset-x-negative check-vt check-scan-shift check-scan-shift-negative \
-  check-floorplan check-floorplan-negative check-revisions clean-rev signoff own-checks check-scan-shift-final check-clock check-clock-negative check-vt-final check-vt-negative check-revisions-negative FORCE
+  check-floorplan check-floorplan-negative check-revisions clean-rev signoff own-checks check-scan-shift-final check-clock check-clock-negative check-vt-final check-vt-negative check-revisions-negative FORCE \
+  signoff-base signoff-short own-checks-revision check-revisions-final
 .DELETE_ON_ERROR:
 
 all: flow
 flow: dpl report
 
-# OpenROAD stage: runs flow/STAGE.tcl, fails on a constraint that matches nothing
+# OpenROAD stage: runs flow/STAGE.tcl, fails on a constraint that matches nothing. Detailed routing
+# takes about 30 GB whatever its thread count, so the two revisions' routers take turns, each with
+# most of the machine.
 define openroad_stage
 	@mkdir -p $(BUILD)/logs
 	@echo "== $(1) ($(REV))"
-	@$(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
+	@$(if $(filter drt,$(1)),THREADS=$(DRT_THREADS) flock build/.drt.lock) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
 	  || (tail -n 30 $(BUILD)/logs/$(1).log; false)
 	@! grep -a -E '(STA|ORD|ODB)-[0-9]+\].*(not found|no valid objects)' $(BUILD)/logs/$(1).log \
 	  || (echo "$(1): a constraint or query matches nothing"; rm -f $(BUILD)/$(1).odb; false)
@@ -87,13 +91,14 @@ $(eval $(call stage,gpl,scan.odb,$(TIMING)))
 $(eval $(call stage,stitch,gpl.odb,))
 $(eval $(call stage,dpl,stitch.odb,$(TIMING)))
 $(eval $(call stage,cts,dpl.odb,$(TIMING)))
-$(eval $(call stage,grt,cts.odb,$(TIMING)))
+$(eval $(call stage,shift,cts.odb,$(TIMING) constraints/shift.sdc))
+$(eval $(call stage,grt,shift.odb,$(TIMING)))
 $(eval $(call stage,drt,grt.odb,))
 $(eval $(call stage,eco,drt.odb,$(TIMING) flow/extract.tcl))
 
 # Final database, netlist, DEF and GDS
 $(BUILD)/stamps/final.hash: FORCE $(BUILD)/eco.odb
-	@$(STAMP) $@ $(BUILD)/eco.odb flow/final.tcl flow/eco_grid.tcl flow/stream_gds.sh $(COMMON) --word $(REV)
+	@$(STAMP) $@ $(BUILD)/eco.odb flow/final.tcl flow/stream_gds.sh $(COMMON) --word $(REV)
 $(BUILD)/6_final.odb: $(BUILD)/stamps/final.hash
 	$(call openroad_stage,final)
 	@bash flow/stream_gds.sh $(BUILD) || (rm -f $@; false)
@@ -157,18 +162,35 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(BASE_BUILD)/dpl.odb --out build/signoff/early-ci
 	$(MAKE) check-reset-x check-reset-x-negative check-vt
 
-# Whole sign-off: base revision to GDS, short revision placed, the command and the own scripts.
-# Every part runs even when an earlier one fails; the target fails if any did.
+# Whole sign-off: both revisions to GDS side by side, the command on each as soon as its GDS is
+# there, and the own checks on both final databases. Every part runs even when an earlier one
+# fails; the target fails if any did.
+SIGNOFF_JOBS ?= 2
 signoff:
-	$(MAKE) REV=base final
-	$(MAKE) REV=short dpl
+	$(MAKE) REV=base synth
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/base || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target signoff-base signoff-short || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; exit $$status
 
-own-checks: check-floorplan check-floorplan-negative check-revisions check-revisions-negative check-vt-final check-vt-negative check-reset-x check-reset-x-negative \
-  check-scan-shift-final check-scan-shift-negative check-clock check-clock-negative
+signoff-base signoff-short: signoff-%:
+	$(MAKE) REV=$* final
+	signoff run $(SIGNOFF_CONFIG) -D rev=$* --out build/signoff/$*
+
+own-checks:
+	@status=0; \
+	$(MAKE) -k REV=base own-checks-revision || status=1; \
+	$(MAKE) -k REV=short own-checks-revision || status=1; \
+	$(MAKE) -k check-floorplan check-floorplan-negative check-revisions-final check-revisions-negative check-vt-negative \
+	  check-reset-x check-reset-x-negative check-scan-shift-negative check-clock-negative || status=1; \
+	exit $$status
+
+own-checks-revision: check-vt-final check-scan-shift-final check-clock
+
+# Pins kept between the two final databases
+check-revisions-final: build/base/6_final.odb build/short/6_final.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --revision short --compare build/base/6_final.odb \
+	  build/short/6_final.odb build/short/scan_chains.txt
 
 # Own checks: four-state reset simulation, Vt mix, scan shift through every chain
 check-reset-x:
@@ -183,8 +205,8 @@ check-reset-x-negative:
 check-vt: $(BASE_BUILD)/dpl.odb
 	$(OPENROAD) -python -exit scripts/vt_mix.py $(BASE_BUILD)/dpl.odb
 
-check-vt-final: $(BASE_BUILD)/6_final.odb
-	$(OPENROAD) -python -exit scripts/vt_mix.py $(BASE_BUILD)/6_final.odb
+check-vt-final: $(BUILD)/6_final.odb
+	$(OPENROAD) -python -exit scripts/vt_mix.py $(BUILD)/6_final.odb
 
 # The same check must fail when the limit lies below the placed share
 check-vt-negative: $(BASE_BUILD)/dpl.odb
@@ -198,24 +220,27 @@ check-vt-negative: $(BASE_BUILD)/dpl.odb
 check-scan-shift: $(BASE_BUILD)/dpl.odb
 	bash scripts/scan_shift_sim.sh
 
-check-scan-shift-final: $(BASE_BUILD)/6_final.odb
-	bash scripts/scan_shift_sim.sh --db=$(BASE_BUILD)/6_final.odb --build=build/checks/scan_final
+check-scan-shift-final: $(BUILD)/6_final.odb
+	bash scripts/scan_shift_sim.sh --db=$(BUILD)/6_final.odb --chains=$(BUILD)/scan_chains.txt --build=build/checks/scan_final_$(REV)
 
 check-scan-shift-negative: $(BASE_BUILD)/dpl.odb
 	@mkdir -p build/checks
 	@if bash scripts/scan_shift_sim.sh --break=3 --build=build/checks/scan_break > build/checks/scan_break.log 2>&1; then \
 	  echo "scan shift passed a broken chain"; false; \
-	else echo "scan shift rejects a broken chain, as expected"; fi
+	elif grep -q "^CHAIN 3 FAIL" build/checks/scan_break.log; then \
+	  echo "scan shift rejects a broken chain 3, as expected"; \
+	else tail -n 20 build/checks/scan_break.log; echo "scan shift failed for another reason"; false; fi
 
 # Own report of clock insertion delay and skew, SRAM clock pins included
-CLOCK_DB ?= $(BASE_BUILD)/6_final.odb
+CLOCK_DB ?= $(BUILD)/6_final.odb
+CLOCK_DIR ?= build/checks/clock_$(REV)
 CLOCK_PARASITICS ?= $(if $(filter %grt.odb,$(CLOCK_DB)),global_route,extraction)
 check-clock:
-	@mkdir -p build/checks/clock && rm -f build/checks/clock/clock_summary.txt
-	@CLOCK_DB=$(CLOCK_DB) CLOCK_DIR=build/checks/clock CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
-	  $(OPENROAD) -exit -no_init -threads 4 scripts/clock_tree_report.tcl > build/checks/clock/report.log 2>&1 \
-	  || (tail -n 30 build/checks/clock/report.log; false)
-	@cat build/checks/clock/clock_summary.txt
+	@mkdir -p $(CLOCK_DIR) && rm -f $(CLOCK_DIR)/clock_summary.txt
+	@CLOCK_DB=$(CLOCK_DB) CLOCK_DIR=$(CLOCK_DIR) CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
+	  $(OPENROAD) -exit -no_init -threads 4 scripts/clock_tree_report.tcl > $(CLOCK_DIR)/report.log 2>&1 \
+	  || (tail -n 30 $(CLOCK_DIR)/report.log; false)
+	@cat $(CLOCK_DIR)/clock_summary.txt
 
 # The same report must fail on a copy of the database with one SRAM clock pin disconnected
 check-clock-negative:
@@ -240,3 +265,5 @@ ci-tracks:
 
 clean-rev:
 	rm -rf $(BUILD)
+
+include flow/views.mk

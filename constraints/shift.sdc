@@ -9,7 +9,7 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # Test mode on: the reset pins bypass the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
-# Scan shift on: flops take SI and every clock gate is open
+# Scan shift on: flops take SI, every register clock gate is open and the SRAM clock gates are closed
 set_case_analysis 1 [get_ports scan_en]
 
 # On-chip variation; the macros have only a typical view, so they get twice the derate

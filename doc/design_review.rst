@@ -153,3 +153,89 @@ project's own checks (signoff/README.rst).
      - ``LOG_LO`` fetches all 64 bits and the APB side holds the high half
        for ``LOG_HI``.
      - bench ``backpressure`` (reads racing with log writes)
+
+Review of the routed base revision
+----------------------------------
+
+The routed base revision of run R9 was read against the sign-off results
+and the flow scripts, with the same rules: each finding has its failing
+case, and the fix sits in the stage where the fault arises. The SRAM
+finding (L6) is the one RTL change after the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - One ``TIELOx1`` drives 207 pins and one ``TIEHIx1`` 295, at 11.2 ns
+       slew. Ten of the loads are flops with a constant input (bit 1 of a
+       square, and two registers behind them), which serve no function.
+     - serious
+     - Synthesis removes constant registers (functional reduction in ABC,
+       then ``opt_dff``, repeated until none goes) and places one tie cell
+       for each constant pin.
+     - run R10 (synthesis log, slew in sign-off)
+   * - L2
+     - 224 output registers share their port's name, which broke the SPEF
+       reader's node names and stopped the power run in R7.
+     - moderate
+     - Synthesis renames them ``NAME_reg[i]``. The ECO stage fails if any
+       instance still shares a port's name.
+     - run R10 (synthesis log, ECO stage)
+   * - L3
+     - The grid's via stacks to M8 have 14 cut rows, and their M6 landings
+       and fill shapes are 1.5 um tall, over the deck's 0.64 um (M6.W.2).
+       A separate ECO script cut them on the routed database.
+     - moderate
+     - The grid stage limits the stacks to four rows and fails on any M6
+       supply shape wider than 0.64 um. The ECO grid script is gone.
+     - run R10 (grid stage, DRC in sign-off)
+   * - L4
+     - Removal at the reset synchronizers' clear pins misses by 35.3 ps at
+       SS in shift, because the flow repairs hold in the functional mode
+       only and the reset pins have an input delay only in shift.
+     - serious
+     - A shift stage after the clock tree times the shift constraints at
+       both corners and repairs hold with a 20 ps margin.
+     - run R10 (shift stage, slack in sign-off)
+   * - L5
+     - The clock tree stage adds 5,815 hold buffers, mostly on scan paths
+       between flops on differently gated branches.
+     - moderate
+     - Stitching keeps the flops of one clock net together inside each
+       column and reports the neighbours on different clock nets.
+     - run R10 (stitch and clock tree logs)
+   * - L6
+     - The SRAM wrappers pass ``scan_en`` to the macro clock gates' test
+       enable, so every macro is clocked in shift while its enables follow
+       scan data, and the macros are written at random.
+     - serious
+     - Each wrapper closes its macro clock gates and holds every macro
+       enable low while ``scan_en`` is 1.
+     - scan shift simulation (macro ports idle), bench runs
+   * - L7
+     - Ten more pins reach up to 358 ps of slew at SS (scan inputs and the
+       vote table's read registers).
+     - moderate
+     - The repair after global routing keeps 15% margin on slew and
+       capacitance.
+     - run R10 (electrical in sign-off)
+   * - L8
+     - Setup +8.4 ps at SS, hold +0.1 ps at FF and the port-register skew
+       of 28.2 ps against its 30 ps window leave no margin.
+     - moderate
+     - Setup margin 15 ps and hold margin 20 ps at global route, so that
+       the extracted timing keeps a few picoseconds.
+     - run R10 (slack and clocks in sign-off)
+   * - L9
+     - The outline script's generated comment names the flop count of the
+       netlist before the last RTL change.
+     - minor
+     - The comment says which netlist sized the outline and that later
+       netlists are placed in it unchanged.
+     - none needed

@@ -166,7 +166,9 @@ Modes, scan and test pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``test_mode`` selects the reset bypass. ``scan_en`` is the test enable of every
-clock gate and the shift enable of the scan flops. The scan ports
+register clock gate and the shift enable of the scan flops. The SRAMs are held
+idle while ``scan_en`` is 1: each SRAM wrapper closes its macro clock gates and
+holds every macro enable low, so that no macro is read or written by shift data. The scan ports
 ``scan_in[7:0]`` and ``scan_out[7:0]`` stand in the RTL, with ``scan_out``
 driven low, and the flow stitches eight chains into them after placement:
 seven on ``clk`` and one on ``pclk``, balanced in length. The reset
@@ -177,7 +179,8 @@ Clock gating
 ~~~~~~~~~~~~
 
 Clock gates are ICG cells inside ``clock_gate``, whose test enable is
-``scan_en``. The wrapper ORs its domain's synchronous reset into the enable, so
+``scan_en``, except in front of the SRAM macros, whose gates have the test
+enable tied low and close while ``scan_en`` is 1. The wrapper ORs its domain's synchronous reset into the enable, so
 that every gated register sees clock edges during a reset (a gated-off flop
 would otherwise keep its state through the reset). Gated groups:
 

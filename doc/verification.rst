@@ -125,7 +125,15 @@ Checks in every run
      - unused bits and unmapped addresses read zero
    * - SRAM access
      - the macro models report a read and a write of one address in one cycle
-       as ``$error``, which fails the run
+       as ``$error``, which fails the run, and so is any access (a rising macro
+       clock with ``ce_in``, ``ren_in`` or ``wen_in`` at 1) while
+       ``core_reset`` is asserted
+
+The models rebuild ``core_reset`` from the block's ``rst_n``, ``clk`` and
+``test_mode`` pins as the reset synchronizer does, because a netlist keeps no
+wrapper. A copy of the RTL with the first FFT delay line's macro write enable
+stuck at 1 fails the ``workload`` and ``reset_core`` runs at the first ``clk``
+edge in reset, and the mutant run catches that mutant.
 
 The latency and order checks rest on the bench's own framing. It applies the
 grid rule to the pins, counts complete frames and input errors per stream, and

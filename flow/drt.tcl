@@ -23,7 +23,7 @@ check_placement -verbose
 set start [clock seconds]
 set layer_range [join $signal_layers -]
 set_routing_layers -signal $layer_range -clock M4-[lindex $signal_layers 1]
-detailed_route -output_drc $report_dir/drc_drt.rpt -output_maze $build_dir/maze.log \
+detailed_route -output_drc $report_dir/drc_drt.rpt \
   -droute_end_iter 64 -verbose 1
 set route_time [expr {[clock seconds] - $start}]
 

@@ -49,22 +49,13 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -f
 report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -digits 1 >> $report_dir/timing_routed.rpt
 report_path_units routed
 
-# Register names
-# Only names change here, so the routed wires stay as they are.
-set block [ord::get_db_block]
-
 # Registers named like ports
-# Yosys names an output register after its port. The SPEF reader then takes the port net's inner
-# node PORT:N for a pin of that register, and the port's net loses its parasitics.
-set renamed 0
+# Synthesis renames them; one left would break the SPEF reader's node names for its port net.
+set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set inst [$block findInst [string map {[ \\[ ] \\]} [$bterm getName]]]
-  if {$inst eq "NULL"} continue
-  regexp {^([^\[]+)(.*)$} [$bterm getName] -> base index
-  $inst rename [string map {[ \\[ ] \\]} ${base}_reg$index]
-  incr renamed
+  if {$inst ne "NULL"} { fail "instance [$inst getName] shares the name of a port" }
 }
-puts "eco: $renamed registers renamed"
 
 # Repair only where the extracted timing misses
 set setup_miss [expr {[sta::worst_slack -scene slow -max] < 0}]
@@ -84,6 +75,10 @@ set pins_before [dict create]
 foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
 }
+
+# Detailed routing takes about 30 GB, so the reroute waits while the other revision's router runs
+set lock [open "|flock build/.drt.lock sh -c {echo locked; exec cat}" r+]
+gets $lock
 
 remove_fillers
 global_route -start_incremental
@@ -135,6 +130,7 @@ set layer_range [join $signal_layers -]
 set_routing_layers -signal $layer_range -clock M4-[lindex $signal_layers 1]
 detailed_route -output_drc $report_dir/drc_eco.rpt -droute_end_iter 64 -verbose 1
 puts "eco: [drt::detailed_route_num_drvs] router violations"
+close $lock
 write_db $build_dir/eco.odb
 
 # Timing after the edits

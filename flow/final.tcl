@@ -2,7 +2,6 @@
 source flow/load.tcl
 load_checkpoint eco
 source flow/timing_checks.tcl
-source flow/eco_grid.tcl
 
 check_placement -verbose
 write_db $build_dir/6_final.odb

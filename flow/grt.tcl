@@ -12,7 +12,7 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [concat $slow_libs $macro_libs] { read_liberty -corner slow $lib }
 # The macros' one view is read again for the fast corner, which STA-1140 reports as a warning.
 foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib }
-read_db $build_dir/cts.odb
+read_db $build_dir/shift.odb
 
 # Constraints against the built tree
 source $platform/setRC.tcl
@@ -38,13 +38,14 @@ puts [format "grt: before repair, setup WNS %.1f ps, TNS %.1f ps at slow, hold W
 # Each repair moves or adds cells; the placer legalizes them and only their nets are routed again.
 set start [clock seconds]
 set_dont_use [get_lib_cells [lmap pattern $dont_use {string cat */ $pattern}]]
-repair_design
+# Margins leave room for the extracted wires, which sign-off times with
+repair_design -slew_margin 15 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_grt_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 50
+repair_timing -setup -setup_margin 15 -repair_tns 50
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement

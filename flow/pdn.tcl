@@ -22,8 +22,10 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# Cut pitches above M5 keep the via arrays at the deck's spacing (V6 and V8 in particular)
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# Cut pitches above M5 keep the via arrays at the deck's spacing (V6 and V8 in particular). A full
+# stack under a 1.6 um M8 strap would land on M6 and M7 pads 1.5 um tall, over the deck's 0.64 um
+# maximum M6 width (M6.W.2), so the stacks to M8 keep four cut rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid: M5 straps over each macro reach its M4 supply pins and the M8 mesh
@@ -31,7 +33,7 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters 
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.312 -spacing 0.228 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 
 # Straps keep their full length, so the supply pins on them are the same in both revisions
 pdngen -dont_add_pins -skip_trim
@@ -72,6 +74,26 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Supply metal within the deck's widths
+# M6 shapes must stay under 0.64 um across (M6.W.2), and stacks to M8 at four cut rows.
+set widest [expr {round(0.64 * $dbu)}]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || ![$via hasParams]} continue
+        set params [$via getViaParams]
+        if {[[$params getCutLayer] getName] in {V5 V6 V7} && [$params getNumCutRows] > 4} {
+          fail "$net_name via [$via getName] has [$params getNumCutRows] cut rows"
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M6" && min([$box getDX], [$box getDY]) > $widest} {
+        fail "$net_name M6 shape [$box xMin] [$box yMin] [$box xMax] [$box yMax] is wider than 0.64 um"
+      }
+    }
+  }
+}
+
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name -error_file $report_dir/power_grid_$net_name.rpt
 }

@@ -89,7 +89,14 @@ proc units_of {flops} {
 }
 
 # Splits units into strips of equal flop count by x, then snakes down and up columns in each strip,
-# so every chain starts and ends near the north edge where the scan pins are
+# so every chain starts and ends near the north edge where the scan pins are. Inside a column the
+# flops of one clock net (one clock gate's branch) stay together: neighbours on differently gated
+# branches see the skew between the branches, which cost thousands of hold buffers on shift paths.
+proc clock_net_of {unit} {
+  set net [[[lindex [lindex $unit 2] 0] findITerm CLK] getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
 proc order_chains {units count} {
   set total 0
   foreach unit $units { incr total [llength [lindex $unit 2]] }
@@ -100,23 +107,51 @@ proc order_chains {units count} {
   for {set chain 0} {$chain < $count} {incr chain} {
     set target [expr {round(double($total) * ($chain + 1) / $count)}]
     set strip {}
+    set strip_flops 0
     while {$index < [llength $sorted] && ($taken < $target || $chain == $count - 1)} {
       set unit [lindex $sorted $index]
       lappend strip $unit
       incr taken [llength [lindex $unit 2]]
+      incr strip_flops [llength [lindex $unit 2]]
       incr index
     }
+
+    # Branch groups with their centres
+    set members [dict create]
+    foreach unit $strip { dict lappend members [clock_net_of $unit] $unit }
+    set groups {}
+    dict for {net group} $members {
+      set sum_x 0.0
+      set sum_y 0.0
+      set flops 0
+      foreach unit $group {
+        set sum_x [expr {$sum_x + [lindex $unit 0]}]
+        set sum_y [expr {$sum_y + [lindex $unit 1]}]
+        incr flops [llength [lindex $unit 2]]
+      }
+      set size [llength $group]
+      lappend groups [list [expr {$sum_x / $size}] [expr {$sum_y / $size}] $flops $group]
+    }
+
+    # Columns of groups by centre x, each holding about a quarter of the strip's flops
     set columns 4
-    set per_column [expr {int(ceil([llength $strip] / double($columns)))}]
+    set column_groups [lrepeat $columns {}]
+    set placed 0
+    foreach group [lsort -real -index 0 $groups] {
+      set column [expr {min($columns - 1, int($columns * double($placed) / max(1, $strip_flops)))}]
+      lset column_groups $column [concat [lindex $column_groups $column] [list $group]]
+      incr placed [lindex $group 2]
+    }
+
+    # Snake through the columns, group by group
     set ordered {}
     for {set column 0} {$column < $columns} {incr column} {
-      set part [lrange $strip [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
-      if {$column % 2 == 0} {
-        set part [lsort -integer -decreasing -index 1 $part]
-      } else {
-        set part [lsort -integer -index 1 $part]
+      set direction [expr {$column % 2 == 0 ? "-decreasing" : "-increasing"}]
+      foreach group [lsort -real $direction -index 1 [lindex $column_groups $column]] {
+        foreach unit [lsort -integer $direction -index 1 [lindex $group 3]] {
+          lappend ordered {*}[lindex $unit 2]
+        }
       }
-      foreach unit $part { lappend ordered {*}[lindex $unit 2] }
     }
     lappend chains $ordered
   }
@@ -216,5 +251,13 @@ foreach inst [$block getInsts] {
 }
 
 global_connect
-puts "stitch: chain lengths $lengths"
+# Chain neighbours on different clock nets
+set crossings 0
+foreach chain $chains {
+  for {set i 1} {$i < [llength $chain]} {incr i} {
+    set previous [[[lindex $chain [expr {$i - 1}]] findITerm CLK] getNet]
+    if {$previous ne [[[lindex $chain $i] findITerm CLK] getNet]} { incr crossings }
+  }
+}
+puts "stitch: chain lengths $lengths, $crossings neighbours on different clock nets"
 write_db $build_dir/stitch.odb

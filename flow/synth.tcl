@@ -38,6 +38,32 @@ synth -top $top -flatten -noabc -run :fine
 synth -top $top -flatten -noabc -run fine:check
 opt_clean -purge
 
+# Registers that hold a constant serve no function. Some inputs are constant only through logic
+# (bit 1 of a square, for one): functional reduction in ABC finds those nodes, and opt_dff then
+# removes the registers, which would otherwise reach the netlist as flops with a tied input.
+# Removing one register can make the next one constant, so the pass repeats until none goes.
+proc listed {selection file} {
+  global top
+  tee -q -o $file select -list $selection
+  set handle [open $file]
+  set names {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp "^$top/(.+)\$" $line -> name]} { lappend names $name }
+  }
+  close $handle
+  return $names
+}
+set flops [llength [listed t:\$_*DFF* $out_dir/flops.txt]]
+for {set pass 1} {$pass <= 5} {incr pass} {
+  abc -g AND,NAND,OR,NOR,XOR,XNOR,ANDNOT,ORNOT,MUX -script "+strash;&get,-n;&fraig,-x;&put;map"
+  opt_dff
+  opt_clean -purge
+  set remaining [llength [listed t:\$_*DFF* $out_dir/flops.txt]]
+  puts "synth: constant register pass $pass, [expr {$flops - $remaining}] registers removed"
+  if {$remaining == $flops} break
+  set flops $remaining
+}
+
 # Flops keep their register names
 splitnets
 yosys rename -wire -move-to-cell {t:$_*DFF*}
@@ -67,9 +93,27 @@ abc {*}$lib_args {*}$dont_use_args -script flow/abc_delay.script -constr $constr
 # Clean-up and ties
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+# One tie cell per constant pin, so that each sits beside its load
+hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 check -assert -mapped
+
+# Registers named like ports
+# An output register takes its port's name, and the SPEF reader then reads the port net's inner
+# node PORT:N as a pin of that register, so the port net loses its parasitics. NAME[i] becomes
+# NAME_reg[i].
+set ports [dict create]
+foreach name [listed o:* $out_dir/ports.txt] { dict set ports $name 1 }
+set renamed 0
+yosys cd $top
+foreach name [listed t:* $out_dir/cells.txt] {
+  if {![regexp {^([^\[]+)(\[[0-9]+\])?$} $name -> base index]} continue
+  if {![dict exists $ports $base]} continue
+  yosys rename $name ${base}_reg$index
+  incr renamed
+}
+yosys cd ..
+puts "synth: $renamed registers renamed after their ports"
 
 # Reports
 set stat_args {}
