@@ -1,0 +1,427 @@
+DFS detector integration
+========================
+
+``dfs_detector`` is delivered as one flat hard block in ASAP7 with its 15 SRAM
+macros inside. It runs its core at 1.0 GHz on ``clk`` and its APB register file
+at 100 MHz on ``pclk``, takes two sample streams on the west edge and sends
+masks, pulse reports and interrupts out of the east edge. The ports and
+registers are described in the *DFS detector interface* and the behaviour in
+the *DFS detector specification*. This document gives what the top level needs
+to place, clock, constrain, power and test the block.
+
+Figures carry the run that produced them (see *Runs*) and will be replaced
+after the final runs of both revisions.
+
+Outline and revisions
+---------------------
+
+The block comes in two revisions built from the same RTL, constraints and
+limits. The ``short`` revision keeps the width and the south-west origin of
+``base`` and lowers the north edge by 11.880 um. Sizes are derived in the
+*DFS detector specification*, section Floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Die (um)
+     - Core (um)
+     - Starting utilization
+     - Run
+   * - ``base``
+     - 261.522 x 131.760
+     - 259.362 x 129.600
+     - 49.00%
+     - R9
+   * - ``short``
+     - 261.522 x 119.880
+     - 259.362 x 117.720
+     - 53.95%
+     - R9
+
+The core sits 1.08 um inside the die on every side. Signals are routed on M2
+to M7, and the power grid has its straps on M8 and M9 above them.
+
+The north strip is the band of the base die above the short revision's north
+edge. Nothing that the top level connects to is placed there except the north
+pins. West, east and south pins and all supply pins lie at least 5 um below the
+short north edge and have the same shapes in both revisions. The north row of
+macros sits against the north core edge, so it moves down with that edge in the
+short revision, and the 18 north pins move down by 11.880 um at unchanged x.
+``make check-revisions`` confirms this on the placed revisions, with 335 ports
+and supply pins unchanged (R9).
+
+Pins
+----
+
+Every pin and its centre is listed in the *DFS detector pin table*. The summary
+below is taken from it. Positions are pin centres from the lower-left corner of
+the die, and ports are listed in their order from south to north or from west
+to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span (um)
+     - Ports in order
+     - Run
+   * - West
+     - 50
+     - M4
+     - y = 36.684 to 83.148
+     - ``rx1_q``, ``rx1_i``, ``rx1_valid``, ``rx0_q``, ``rx0_i``,
+       ``rx0_valid``
+     - R9
+   * - East
+     - 198
+     - M4 and M6, alternating
+     - y = 3.084 to 114.384
+     - ``irq_vacate``, ``report_ready``, ``report_valid``, ``report_data``,
+       ``mask_stream``, ``mask_valid``, ``mask_bits``
+     - R9
+   * - South
+     - 85
+     - M5
+     - x = 16.092 to 89.100
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``psel``, ``penable``,
+       ``pwrite``, ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``
+     - R9
+   * - North
+     - 18
+     - M5
+     - x = 87.180 to 174.348
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - R9
+   * - Supply
+     - 24 ``VDD``, 24 ``VSS``
+     - M9
+     - x = 3.080 to 256.880
+     - ``VSS`` and ``VDD`` alternating every 5.4 um
+     - R9
+
+The samples enter between the two west overlap buffers, and no macro lies
+within 20 um of the east edge, so the mask and report buses have a free
+channel to their pins. The clock, reset and APB pins sit on the south edge
+between the south-west overlap buffer and the row of log and vote macros.
+
+The pin table is written from the final databases by
+
+::
+
+    openroad -python -exit scripts/pin_table.py build/base/6_final.odb \
+        build/short/6_final.odb --run RUN --out doc/pin_table.rst
+
+and marks every pin whose centre, layer or edge differs in the short revision.
+``--run`` names the run in the table's introduction. The script fails when a
+pin has no shape or lies on no edge.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period, ``func``
+     - Period, ``shift``
+     - Domain
+   * - ``clk``
+     - south
+     - 1.0 ns (1.0 GHz)
+     - 10 ns
+     - everything except the APB side of the register file
+   * - ``pclk``
+     - south
+     - 10 ns (100 MHz)
+     - 10 ns
+     - ``apb_regs`` and its ends of the crossings
+
+The two clocks are asynchronous and may come from unrelated sources. Every
+crossing between them is a toggle handshake through two-flop synchronizers
+inside the block. The constraints assume 30 ps setup and 10 ps hold
+uncertainty on both clocks at the pins. Each clock tree is rooted at its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Active
+     - Synchronized into
+     - Minimum length
+   * - ``rst_n``
+     - low
+     - ``clk`` (``u_reset_core``) and ``pclk`` (``u_reset_core_apb``)
+     - 4 ``pclk`` periods (40 ns)
+   * - ``presetn``
+     - low
+     - ``pclk`` (``u_reset_apb``) and ``clk`` (``u_reset_apb_core``)
+     - 4 ``pclk`` periods (40 ns)
+
+Both resets assert asynchronously and are released inside the block after two
+rising edges of each clock, so the top level can drive them from any source.
+Both clocks must run while a reset is low, because the minimum length is
+counted in ``pclk`` edges and a clock gate passes the reset only on a clock
+edge. The core is ready about 300 ``clk`` cycles after ``rst_n`` rises, and an
+APB access may start in the first ``pclk`` cycle after ``presetn`` rises. The
+outputs during reset are listed in the *DFS detector interface*, section
+Resets.
+
+Port timing
+-----------
+
+The budgets below are the external share of the period, in picoseconds, as
+set in the ``func`` constraints. An input delay is the time the neighbour takes
+after the clock edge to deliver the signal at our pin, and an output delay is
+the time it needs before the next edge. The rest of the period, less the 30 ps
+uncertainty, belongs to the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+   * - Samples
+     - ``rx0_*``, ``rx1_*``
+     - ``clk``
+     - 400 / 0
+     -
+   * - Bin mask
+     - ``mask_bits``, ``mask_valid``, ``mask_stream``
+     - ``clk``
+     -
+     - 450 / 0
+   * - Reports and interrupts
+     - ``report_ready`` (in), ``report_data``, ``report_valid``,
+       ``irq_vacate`` (out)
+     - ``clk``
+     - 550 / 0
+     - 550 / 0
+   * - Test pins, chains 0 to 6
+     - ``test_mode``, ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 250 / 0
+     - 250 / 0
+   * - APB
+     - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata`` (in),
+       ``prdata``, ``pready``, ``pslverr`` (out)
+     - ``pclk``
+     - 4,000 / 0
+     - 4,000 / 0
+   * - Chain 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 2,500 / 0
+     - 2,500 / 0
+   * - Resets
+     - ``rst_n``, ``presetn``
+     - none
+     - no input delay, 1 ns from pin to the synchronizers' clear pins
+     -
+
+In ``shift`` mode every port gets a quarter of the 10 ns period (2,500 ps)
+in both directions, and both reset pins are timed from ``clk``.
+
+Delays are counted from the clock arrival at a register near the block's mean
+insertion delay, not from the clock pin. The neighbours' registers must
+therefore be clocked in balance with ours, about 324 ps after the ``clk`` pin
+at SS (R9, see Timing results). The sample inputs and the mask, report and
+interrupt outputs have their own port registers on ungated clock leaves, which
+keeps them within the port skew of the timing results. Every input is assumed
+to be driven by a ``BUFx2_ASAP7_75t_L``, and every output to drive 5 fF. A
+weaker driver or a larger load needs a buffer at the top level or a new timing
+run of the block.
+
+Scan
+----
+
+Both test pins are 0 in functional use and must be tied or driven low.
+``test_mode`` at 1 makes the reset pins bypass the reset synchronizers and
+drive the synchronous resets directly. ``scan_en`` at 1 makes every scan flop
+take its scan input and opens the clock gates of the logic. During shift both
+are 1 and both clocks run at 100 MHz from their own pins. No chain crosses
+between the clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_out`` after a full shift
+     - Run
+   * - 0, 2, 4, 6
+     - ``clk``
+     - 1,535
+     - ``scan_in`` inverted
+     - R9
+   * - 1, 3, 5
+     - ``clk``
+     - 1,534
+     - ``scan_in``
+     - R9
+   * - 7
+     - ``pclk``
+     - 458
+     - ``scan_in``
+     - R9
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. A bit driven on
+``scan_in`` appears on ``scan_out`` exactly the chain's length of shift cycles
+later, inverted when the length is odd, because every stage feeds its ``QN``
+output to the next scan input. The longest chain takes 15.35 us to load at
+100 MHz. The eight reset synchronizer flops are not in any chain.
+``make check-scan-shift-final`` flushes all eight chains of the routed
+netlist (pass on the R8 database).
+
+The SRAM macros are not part of the chains. Every macro clock gate is closed
+and every macro enable is held low while ``scan_en`` is 1, so the macros are
+neither read nor written during shift. This holds from the RTL after run R9.
+The R9 database still opens the macro clock gates in shift.
+
+Supply and power
+----------------
+
+The block has 24 ``VDD`` and 24 ``VSS`` pins, each a 1.6 um wide M9 rectangle
+from y = 1.071 um at the core's south edge to y = 114.880 um, 5 um below the
+short revision's north edge. They lie on the grid's M9 straps at a 10.8 um
+pitch per rail and have the same shapes in both revisions. The top level must
+connect every pin along its length. The drop below was measured with the grid
+fed at all 24 pins of each rail, as the specification asks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed
+     - ``VDD`` drop
+     - ``VSS`` drop
+     - Run
+   * - All M9 supply pins
+     - 1.16% (8.1 mV), estimate
+     - 0.93% (6.5 mV), estimate
+     - R9
+   * - Assumed bump array, 50 um pitch, rows at y = 35 and 85 um
+     - 4.0% (28.2 mV), estimate
+     - 4.3% (29.9 mV), estimate
+     - R8
+
+The limit is 3% per rail. The drop rests on the macro power below, so it is an
+estimate as well. With the bump array the worst drop lies under the north row
+of macros, at ``u_fft.u_stage2.u_delay.u_macro`` about 40 um from the nearest
+bump (R8). A bump layout that feeds the block directly must put a row within
+about 20 um of the base revision's north edge. The short revision has not been
+analysed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at TT on the workload
+     - mW
+     - Run
+   * - Total
+     - 78.4, estimate
+     - R9
+   * - SRAM macros
+     - 48.1, estimate
+     - R9
+   * - Clock network
+     - 9.8, estimate
+     - R9
+   * - Leakage
+     - 2.1, estimate
+     - R9
+
+The macros have only a typical Liberty view, and sign-off adds the
+specification's budget (2.0 mW per 1R1W macro, 1.5 mW per single-port macro)
+to their Liberty power. That makes the power figures estimates, and since the
+budget comes on top of the Liberty power we expect them to be high rather than
+low.
+
+Timing results
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Setup WNS, ``func``, SS / TT / FF
+     - +8.4 / +168.1 / +217.8 ps, estimate for paths through the macros
+     - R9
+   * - Setup WNS, ``shift``, SS
+     - +853.5 ps
+     - R9
+   * - Hold WNS, ``func``, SS / TT / FF
+     - +1.9 / +1.5 / +0.1 ps
+     - R9
+   * - Removal, ``shift``, SS
+     - -35.3 ps at the reset synchronizers (open)
+     - R9
+   * - Clock latency / skew / port skew at SS
+     - 324.4 / 64.6 / 28.2 ps
+     - R9
+   * - ``clk`` insertion at SS, registers
+     - 315 to 384 ps
+     - R8
+   * - ``clk`` insertion at SS, SRAM clock pins
+     - 376 to 403 ps, estimate
+     - R8
+
+Paths through the macros are timed with their typical view at every corner
+and a 10% derate instead of 5%, so their slack is an estimate.
+
+Hand-off views
+--------------
+
+``make REV=base views`` and ``make REV=short views`` build the views of each
+revision from its final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the layout with the kit's standard cells merged. The SRAM macro cells
+       are empty, because the kit's SRAM models have no layout.
+   * - Abstract LEF
+     - outline and pins for top-level placement and routing
+   * - Liberty
+     - timing model in ``func`` mode at SS, TT and FF, each corner written in
+       its own session
+   * - Netlist
+     - with supply pins and without
+   * - SPEF
+     - parasitics of the routed block
+   * - SDC
+     - one file per mode, ``func`` and ``shift``
+
+The Liberty models inherit the macros' typical-only view, so their timing
+through the SRAMs is an estimate at SS and FF.
+
+Open items
+----------
+
+The whole sign-off run R9 ends open, and these items are not signed off:
+
+* Slew: 18 pins are over the 320 ps limit at SS, worst 11.2 ns on the nets of
+  the one ``TIELOx1`` and one ``TIEHIx1`` that synthesis leaves. The tie split
+  and slew repair belong in the floorplan stage of the next full pass.
+* Removal in ``shift`` where ``rst_n`` and ``presetn`` release the reset
+  synchronizers (see Timing results). Two hold buffers in front of their clear
+  pins need new cells and a routing pass.
+* The DRC deck ran on 76 of the die's 378 windows.
+* The short revision is placed only and has no sign-off run, no views and no
+  IR analysis.
+* Only the ``func`` and ``shift`` modes are constrained. Capture with
+  ``test_mode`` at 1 and ``scan_en`` at 0 has no mode of its own.
+* The register renaming and the supply via and fill cuts are ECO steps on the
+  routed database that belong in synthesis and in the grid stage of the next
+  pass, and the clock tree takes 5,815 hold buffers, mostly on scan paths.
