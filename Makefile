@@ -164,7 +164,8 @@ ci:
 
 # Whole sign-off: both revisions to GDS side by side, the command on each as soon as its GDS is
 # there, and the own checks on both final databases. Every part runs even when an earlier one
-# fails; the target fails if any did.
+# fails; the target fails if any did. After a change that moves the figures, SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 2
 signoff:
 	$(MAKE) REV=base synth
@@ -175,7 +176,7 @@ signoff:
 
 signoff-base signoff-short: signoff-%:
 	$(MAKE) REV=$* final
-	signoff run $(SIGNOFF_CONFIG) -D rev=$* --out build/signoff/$*
+	signoff run $(SIGNOFF_CONFIG) -D rev=$* --out build/signoff/$* $(SIGNOFF_ARGS)
 
 own-checks:
 	@status=0; \
