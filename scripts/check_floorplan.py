@@ -100,9 +100,12 @@ for inst in start.getInsts():
     elif master.getType() != "CORE_WELLTAP":
         cell_area += area
 utilization = (cell_area + macro_area) / (core_width * core_height)
-check("starting utilization", abs(utilization - target_utilization) <= 0.005,
+# The outline was sized at RTL freeze for the target and stays fixed since. A later netlist may come
+# out smaller (constant registers removed in synthesis), but one that grows past the band crowds
+# the plan and fails.
+check("starting utilization", utilization - target_utilization <= 0.005,
       f"{100 * utilization:.2f}% ({cell_area:.1f} um2 cells after scan replacement, {macro_area:.1f} um2 macros),"
-      f" target {100 * target_utilization:.1f}% +-0.5")
+      f" outline sized at RTL freeze for {100 * target_utilization:.1f}%, at most +0.5")
 
 # Macros
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
