@@ -76,8 +76,10 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
-# The reroute takes a few GB, since only the touched nets are routed again, so unlike a full
-# detailed route it runs beside the other revision's router
+# The reroute walks the whole die like the first route and took 14.6 GB by a tenth of its first
+# pass, so it waits while the other revision's router runs
+set lock [open "|flock build/.drt.lock sh -c {echo locked; exec cat}" r+]
+gets $lock
 remove_fillers
 global_route -start_incremental
 
@@ -128,6 +130,7 @@ set layer_range [join $signal_layers -]
 set_routing_layers -signal $layer_range -clock M4-[lindex $signal_layers 1]
 detailed_route -output_drc $report_dir/drc_eco.rpt -droute_end_iter 64 -verbose 1
 puts "eco: [drt::detailed_route_num_drvs] router violations"
+close $lock
 write_db $build_dir/eco.odb
 
 # Timing after the edits
