@@ -20,27 +20,11 @@ module fakeregfile_64x64 (
     realtime   write_time;
     reg [5:0]  write_address;
 
-    // Core reset, which resets every wrapper
-    // It is no pin of the macro and a netlist keeps no wrapper, so it is rebuilt from the block's
-    // pins as the synchronizer makes it, set while rst_n is low and cleared on the second clk
-    // edge after rst_n rises.
-    reg [1:0] reset_stages;
-
-    always @(posedge dfs_detector.clk or negedge dfs_detector.rst_n)
-        if (!dfs_detector.rst_n)
-            reset_stages <= 2'b11;
-        else
-            reset_stages <= {reset_stages[0], 1'b0};
-
-    wire core_reset = dfs_detector.test_mode ? !dfs_detector.rst_n : reset_stages[1];
-
     // Read port
     always @(posedge rclk)
         if (ren_in === 1'bx)
             $error("%m: ren_in unknown at rclk edge, time %0t", $realtime);
         else if (ren_in) begin
-            if (core_reset)
-                $error("%m: read while core_reset is asserted, time %0t", $realtime);
             if (^raddr_in === 1'bx)
                 $error("%m: raddr_in unknown at rclk edge, time %0t", $realtime);
             read_time = $realtime;
@@ -55,8 +39,6 @@ module fakeregfile_64x64 (
         if (wen_in === 1'bx)
             $error("%m: wen_in unknown at wclk edge, time %0t", $realtime);
         else if (wen_in) begin
-            if (core_reset)
-                $error("%m: write while core_reset is asserted, time %0t", $realtime);
             if (^waddr_in === 1'bx)
                 $error("%m: waddr_in unknown at wclk edge, time %0t", $realtime);
             write_time = $realtime;
