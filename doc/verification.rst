@@ -125,15 +125,14 @@ Checks in every run
      - unused bits and unmapped addresses read zero
    * - SRAM access
      - the macro models report a read and a write of one address in one cycle
-       as ``$error``, which fails the run, and so is any access (a rising macro
-       clock with ``ce_in``, ``ren_in`` or ``wen_in`` at 1) while
-       ``core_reset`` is asserted
+       as ``$error``, which fails the run
 
-The models rebuild ``core_reset`` from the block's ``rst_n``, ``clk`` and
-``test_mode`` pins as the reset synchronizer does, because a netlist keeps no
-wrapper. A copy of the RTL with the first FFT delay line's macro write enable
-stuck at 1 fails the ``workload`` and ``reset_core`` runs at the first ``clk``
-edge in reset, and the mutant run catches that mutant.
+No check sees a macro access while ``core_reset`` is asserted, so the mutant
+that holds the first FFT delay line's write enable at 1 survives. A check in
+the macro models, which rebuilt ``core_reset`` from the block's pins by an
+upward reference, caught it, but sign-off reads each model on its own and
+could not compile them (R10), so it was taken out again. The check belongs in
+the bench.
 
 The latency and order checks rest on the bench's own framing. It applies the
 grid rule to the pins, counts complete frames and input errors per stream, and
@@ -303,9 +302,13 @@ has a negative run that must fail on a broken input.
      - Last result
    * - ``check-scan-shift-final``
      - a shift of 1,599 ``scan_en`` cycles through all eight chains of the
-       routed netlist, each chain flushing after exactly its length
-     - chain 3 cut
-     - pass on R8's final database (494 s)
+       routed netlist of each revision, each chain flushing after exactly
+       its length, and no SRAM macro clocked, enabled or unknown at its
+       clock and enable pins while ``scan_en`` is 1
+     - chain 3 cut; the routed database of R9, built before the SRAM
+       wrappers held the macros idle (76,728 macro clock toggles and 21,756
+       enable samples high, all chains flushing)
+     - pass on both final databases (R10 and R11): all chains flush, 0 macro clock toggles, 0 enable samples high, 0 unknown
    * - ``check-reset-x``
      - four-state Icarus run of the RTL: no control output is unknown from
        the reset on, over 2,000 ``clk`` cycles
@@ -314,16 +317,27 @@ has a negative run that must fail on a broken input.
    * - ``check-vt-final``
      - SLVT at most 35% of the standard cells
      - a 1% limit
-     - 8.33% on R8's final database
+     - 8.21% (base, R10) and 8.45% (short, R11) on the final databases
    * - ``check-floorplan``
      - starting utilization, macro keep-outs and halos, pin sides and
        windows, supply pins, macro orientation, chains, routing layers
      - ``rx0_valid`` moved to the east edge
      - pass on the placed base revision
-   * - ``check-revisions``
-     - ports and M9 supply pins equal between the two revisions
-     - the same moved pin
-     - 335 unchanged, 18 north pins follow the edge
+   * - ``check-revisions-final``
+     - ports and M9 supply pins equal between the two final databases, but
+       the north pins, which follow the edge
+     - the same moved pin (``check-revisions-negative``)
+     - pass on the final databases of R10 and R11: 335 ports and supply pins unchanged, 18 north pins follow the edge
+   * - ``check-revisions-lef``
+     - the same comparison on the two abstract LEF views
+     - ``rx0_valid`` moved in a copy of the LEF
+     - pass on R9's base LEF against an edited copy with the north edge lowered; not yet run on the two revisions' LEFs
+   * - ``views``
+     - every hand-off view read back by the tool that consumes it
+       (OpenSTA for Liberty, netlist, SPEF and SDC, OpenROAD for the LEF,
+       KLayout for the GDS)
+     - ``views-negative``: a truncated SS model, a LEF without its VDD pin
+     - every view read back on R9's routed base database (11 min 36 s); not yet run on R10 or R11
    * - ``check-clock``
      - report of clock insertion delay and skew at every register, clock
        gate and SRAM clock pin, per clock and corner; fails on a sink with

@@ -112,6 +112,27 @@ placed standard cell area after routing is given in brackets.
      - 0 in 76 of 378 windows
      - 75,591
      - 9,981 (11,808)
+   * - R10 (r10_closure_pass.rst)
+     - closure pass: constant registers removed, ties per pin, stitching by
+       clock net, shift-mode hold stage, SRAMs idle in shift; base revision
+     - routed (ECO stopped), whole sign-off run of the routed database (FAIL)
+     - +1.9
+     - 0
+     - -0.055 (func), -13.0 (shift removal, SS)
+     - 0
+     - 0 in 76 of 378 windows
+     - 74,129
+     - 9,710 (11,382)
+   * - R11 (r10_closure_pass.rst)
+     - as R10, short revision
+     - routed (ECO not run), whole sign-off run of the routed database (FAIL)
+     - +3.3
+     - 0
+     - -1.13 (func), shift met
+     - 0
+     - 0 in 65 of 324 windows
+     - 74,129
+     - 9,710 (11,373)
 
 R6 (r06_clock_tree_global_route.rst) took R4's base revision through the
 clock tree and global routing: setup WNS -19.4 ps and TNS -515.8 ps at SS,
@@ -122,6 +143,6 @@ lost) come from the workload run of every bench build since the front end
 landed, and the coverage and mutant figures from ``signoff run --only
 lock,design,bench,coverage,mutants`` on the same RTL.
 
-runs/signoff.csv is written by ``signoff run signoff/dfs_detector.toml
---record`` and holds the main figures of R9, against which later whole runs
-are compared.
+runs/signoff.csv is written by ``signoff run signoff/dfs_detector.toml -D
+rev=REV --record`` and holds the main figures of R10 and R11, against which
+later whole runs are compared.
