@@ -88,6 +88,8 @@ Open, and not signed off:
 - Removal in `shift` on the base revision: -13.0 ps at SS at the core reset
   synchronizer's clear pins (R9: -35.3 ps); the short revision meets it.
 - Slew: 2 pins (base) and 3 pins (short) up to 350.5 ps against 320 ps.
+- Margins: setup is positive but thin (+1.9 ps base, +3.3 ps short at SS),
+  since detailed routing used up the 15 ps kept at global routing.
 - Hand-off views were built and read back on R9's routed database only;
   release 1.0 is not cut.
 - Both R10 and R11 report an ERROR in the macro check: the macro models
@@ -98,7 +100,8 @@ Open, and not signed off:
   catches 15 of 20.
 
 `signoff/pending` lists the three misses with their figures. The DRC deck
-samples windows of the die (76 of 378 windows for the base run and 65 of 324 for the short one); other seeds were not run.
+samples windows of the die (76 of 378 windows for the base run and 65 of
+324 for the short one); other seeds were not run.
 
 ## Integration
 
