@@ -24,9 +24,10 @@ endif
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 COMMON := flow/settings.tcl flow/load.tcl
+ECO_LIBS := flow/eco_libs.tcl
 TIMING := constraints/func.sdc flow/timing_checks.tcl
 
-.PHONY: all flow synth outline floorplan pdn scan gpl stitch dpl cts shift grt drt eco final report ir ci ci-flow ci-function ci-tracks \
+.PHONY: all flow synth outline floorplan pdn scan gpl stitch dpl cts shift grt drt eco final report ir bump-ir ci ci-flow ci-function ci-tracks \
   check-reset-x check-reset-x-negative check-vt check-scan-shift check-scan-shift-negative \
   check-floorplan check-floorplan-negative check-revisions clean-rev signoff own-checks check-scan-shift-final check-clock check-clock-negative check-vt-final check-vt-negative check-revisions-negative FORCE \
   signoff-base signoff-short own-checks-revision own-checks-shared check-revisions-final check-reset-bypass check-reset-bypass-negative
@@ -94,11 +95,11 @@ $(eval $(call stage,cts,dpl.odb,$(TIMING)))
 $(eval $(call stage,shift,cts.odb,$(TIMING) constraints/shift.sdc))
 $(eval $(call stage,grt,shift.odb,$(TIMING)))
 $(eval $(call stage,drt,grt.odb,))
-$(eval $(call stage,eco,drt.odb,$(TIMING) flow/extract.tcl flow/eco_check.tcl constraints/shift.sdc))
+$(eval $(call stage,eco,drt.odb,$(TIMING) $(ECO_LIBS) flow/extract.tcl flow/eco_check.tcl constraints/shift.sdc))
 
 # Final database, netlist, DEF and GDS
 $(BUILD)/stamps/final.hash: FORCE $(BUILD)/eco.odb
-	@$(STAMP) $@ $(BUILD)/eco.odb flow/final.tcl flow/stream_gds.sh $(COMMON) --word $(REV)
+	@$(STAMP) $@ $(BUILD)/eco.odb flow/final.tcl flow/stream_gds.sh flow/timing_checks.tcl $(ECO_LIBS) $(COMMON) --word $(REV)
 $(BUILD)/6_final.odb: $(BUILD)/stamps/final.hash
 	$(call openroad_stage,final)
 	@bash flow/stream_gds.sh $(BUILD) || (rm -f $@; false)
@@ -115,6 +116,14 @@ ir: $(BUILD)/dpl.odb
 	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/ir_estimate.tcl > $(BUILD)/logs/ir.log 2>&1 \
 	  || (tail -n 30 $(BUILD)/logs/ir.log; false)
 	@grep -a -E '^(Net|Total power|Average IR drop|Worstcase IR drop|Percentage drop) *:' $(BUILD)/logs/ir.log
+
+# Drop with the grid fed from an assumed bump array instead of the block's M9 pins, an integration
+# estimate outside sign-off: 16 um pads, 50 um pitch per rail, rows at BUMP_ROWS (um from the south edge)
+BUMP_ROWS ?= 35,85
+bump-ir: $(BUILD)/views/dfs_detector.lef
+	@mkdir -p $(BUILD)/bump
+	$(PYTHON) scripts/bump_feed.py $< $(BUILD)/bump/feed.toml --rows $(BUMP_ROWS)
+	flock -s build/.drt.lock signoff run $(BUILD)/bump/feed.toml -D rev=$(REV) --only ir --out build/signoff/bump-$(REV)
 
 # Floorplan and scan targets held against the placed base database
 check-floorplan: $(BASE_BUILD)/dpl.odb

@@ -1,5 +1,7 @@
 # Timing ECO on the routed database, by threshold-voltage swaps only
 source flow/load.tcl
+source flow/timing_checks.tcl
+source flow/eco_libs.tcl
 
 # The flow's thread count is set in settings.tcl; a shared machine can lower it here
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
@@ -13,10 +15,10 @@ foreach lib [concat $slow_libs $macro_libs] { read_liberty -corner slow $lib }
 # The macros' one view is read again for the fast corner, which STA-1140 reports as a warning.
 foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib }
 read_db $build_dir/drt.odb
+read_lef -library $rvt_lef
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-source flow/timing_checks.tcl
 
 # Extracted parasitics, read for each corner
 # Extraction drops the router's patches from the database in memory, so it runs in a session of its
@@ -33,11 +35,21 @@ proc extract {stage} {
   read_spef -corner fast $build_dir/$stage.spef
 }
 
+# Worst slacks after a full delay update
+# After a few dozen swaps with slack queries in between, the incremental update once reported a
+# setup WNS of -857 ps where a fresh session read +17.5 ps, so the checks between rounds start afresh.
+proc setup_wns {} {
+  sta::delays_invalid
+  return [sta::worst_slack -scene slow -max]
+}
+
 proc hold_wns {} {
+  sta::delays_invalid
   return [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min])}]
 }
 
 proc timing_line {stage} {
+  sta::delays_invalid
   puts [format "%s: setup WNS %.1f ps, TNS %.1f ps at slow, hold WNS %.1f ps at fast, %.1f ps at slow, %d slew violations" \
     $stage [sta::worst_slack -scene slow -max] [sta::total_negative_slack -scene slow -max] \
     [sta::worst_slack -scene fast -min] [sta::worst_slack -scene slow -min] [llength [slew_violators]]]
@@ -50,6 +62,20 @@ set_max_transition $slew_limit [current_design]
 proc slew_violators {} {
   set file $::report_dir/slew_eco.rpt
   report_check_types -max_slew -violators -scenes slow -no_line_splits > $file
+  set handle [open $file]
+  set pins {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      if {[lsearch -exact $pins $pin] < 0} { lappend pins $pin }
+    }
+  }
+  close $handle
+  return $pins
+}
+
+proc cap_violators {} {
+  set file $::report_dir/cap_eco.rpt
+  report_check_types -max_capacitance -violators -scenes slow -no_line_splits > $file
   set handle [open $file]
   set pins {}
   foreach line [split [read $handle] "\n"] {
@@ -78,9 +104,9 @@ foreach bterm [$block getBTerms] {
   if {$inst ne "NULL"} { fail "instance [$inst getName] shares the name of a port" }
 }
 
-# Swaps between the LVT and SLVT version of a cell
-# The two versions differ only in their implant, so a swap keeps the placement and every routed
-# wire, and the database needs no new route. The footprints are compared before each swap.
+# Swaps between the SLVT, LVT and RVT versions of a cell
+# The versions differ only in their implant, so a swap keeps the placement and every routed wire,
+# and the database needs no new route. The footprints are compared before each swap.
 proc footprint {master} {
   set shapes [list [$master getWidth] [$master getHeight]]
   foreach mterm [$master getMTerms] {
@@ -97,8 +123,9 @@ set swaps {}
 proc swap {inst flavor reason} {
   set master [$inst getMaster]
   set from [$master getName]
-  if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $from -> base current] || $current eq $flavor} { return 0 }
+  if {![regexp {^(.+)_ASAP7_75t_(L|SL|R)$} $from -> base current] || $current eq $flavor} { return 0 }
   set to ${base}_ASAP7_75t_$flavor
+  if {$flavor eq "R" && [regexp {^(XOR|XNOR|HA)} $base]} { return 0 }
   set other [[ord::get_db] findMaster $to]
   if {$other eq "NULL" || [footprint $master] ne [footprint $other]} { return 0 }
   replace_cell [$inst getName] $to
@@ -143,7 +170,7 @@ proc pin_slack {name min_max} {
   return [get_property [get_pins $name] slack_$min_max]
 }
 
-set before_setup [sta::worst_slack -scene slow -max]
+set before_setup [setup_wns]
 set before_hold [hold_wns]
 set before_slew [llength [slew_violators]]
 
@@ -168,14 +195,17 @@ for {set round 1} {$round <= 3} {incr round} {
 puts "eco: $swapped drivers to SLVT for slew"
 
 # Hold: a later macro clock or a slower data path
-# A macro endpoint gets SLVT clock gates, which clock that macro alone a few ps earlier. Other
-# endpoints get LVT for the SLVT cells on their path, where setup has room.
-set hold_margin 3
-set setup_room 30
+# A macro endpoint gets SLVT clock gates, which clock that macro alone a few ps earlier. Then, from
+# the launching register on, each cell of the path goes one step slower (SLVT to LVT, LVT to RVT)
+# where setup has room, until the endpoint reaches the margin. The margin keeps a few ps of hold
+# inside the block for a top that times it flat.
+set hold_margin 8
+set setup_room [dict create L 30 R 50]
+set slower [dict create SL L L R]
 for {set round 1} {$round <= 4} {incr round} {
-  set start_setup [sta::worst_slack -scene slow -max]
+  set start_setup [setup_wns]
   set count [llength $swaps]
-  set paths [path_cells [find_timing_paths -path_delay min -scenes {slow fast} -group_path_count 300 \
+  set paths [path_cells [find_timing_paths -path_delay min -scenes {slow fast} -group_path_count 500 \
     -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack]]
   if {[llength $paths] == 0} break
   foreach entry $paths {
@@ -195,22 +225,36 @@ for {set round 1} {$round <= 4} {incr round} {
           swap $gate SL "hold at $endpoint_pin"
         }
       }
-    } else {
-      foreach cell $cells {
-        lassign $cell inst_name pin_name
-        if {[pin_slack $pin_name max] >= $setup_room} { swap [db_inst $inst_name] L "hold at $endpoint_pin" }
-      }
+    }
+    foreach cell [lreverse $cells] {
+      if {[pin_slack $endpoint_pin min] >= $hold_margin} break
+      lassign $cell inst_name pin_name
+      set inst [db_inst $inst_name]
+      if {![regexp {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> flavor]} continue
+      set to [dict get $slower $flavor]
+      if {[pin_slack $pin_name max] >= [dict get $setup_room $to]} { swap $inst $to "hold at $endpoint_pin" }
     }
   }
   set added [expr {[llength $swaps] - $count}]
   if {$added == 0} break
-  if {[sta::worst_slack -scene slow -max] < min($start_setup, 0)} {
+  if {[setup_wns] < min($start_setup, 0)} {
     puts "eco: hold round $round cost setup, its $added swaps undone"
     undo $added
     break
   }
 }
-puts "eco: hold rounds done, hold WNS [format %.1f [hold_wns]] ps"
+
+# An RVT cell drives less, so any that now breaks the slew or capacitance limit goes back to LVT
+set restored 0
+foreach pin_name [concat [slew_violators] [cap_violators]] {
+  set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+  if {$net eq ""} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [db_inst [get_full_name [get_cells -of_objects $driver]]]
+    if {[string match *_ASAP7_75t_R [[$inst getMaster] getName]]} { incr restored [swap $inst L "slew at $pin_name"] }
+  }
+}
+puts "eco: hold rounds done, hold WNS [format %.1f [hold_wns]] ps, $restored RVT drivers restored for slew"
 
 # Setup: SLVT on the slowest paths, where hold has room
 set setup_margin 5
@@ -243,7 +287,7 @@ foreach entry $swaps { puts $handle [join $entry "  "] }
 close $handle
 puts "eco: [llength $swaps] swaps, listed in $report_dir/eco_swaps.rpt"
 puts [format "eco: setup WNS %.1f -> %.1f ps, hold WNS %.1f -> %.1f ps, slew violations %d -> %d (limit %d ps)" \
-  $before_setup [sta::worst_slack -scene slow -max] $before_hold [hold_wns] $before_slew [llength [slew_violators]] $slew_limit]
+  $before_setup [setup_wns] $before_hold [hold_wns] $before_slew [llength [slew_violators]] $slew_limit]
 timing_line eco
 report_timing_summary eco
 report_vt_mix eco

@@ -1,5 +1,6 @@
 # Timing of the ECO's database in one more mode
 source flow/load.tcl
+source flow/eco_libs.tcl
 set mode $::env(CHECK_MODE)
 
 # Slow and fast corners

@@ -1,7 +1,8 @@
 # Final database, netlist and DEF
 source flow/load.tcl
-load_checkpoint eco
 source flow/timing_checks.tcl
+source flow/eco_libs.tcl
+load_checkpoint eco
 
 check_placement -verbose
 write_db $build_dir/6_final.odb

@@ -11,7 +11,7 @@ platform = os.environ["FLOW_HOME"] + "/platforms/asap7/lef"
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = [f"{platform}/asap7_tech_1x_201209.lef"] + sorted(
-    glob.glob(f"{platform}/asap7sc7p5t_28_*L_1x_220121a.lef")) + sorted(glob.glob(f"{platform}/fake*.lef"))
+    glob.glob(f"{platform}/asap7sc7p5t_28_*[LR]_1x_220121a.lef")) + sorted(glob.glob(f"{platform}/fake*.lef"))
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.cell_outline_layer = "OUTLINE"

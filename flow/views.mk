@@ -34,14 +34,14 @@ $(VIEWS)/dfs_detector.gds: $(VIEW_DB)
 	@mkdir -p $(@D)
 	cp $(BUILD)/6_final.gds $@
 
-$(VIEWS)/dfs_detector.lef: $(VIEW_DB) flow/views_lef.tcl $(COMMON)
+$(VIEWS)/dfs_detector.lef: $(VIEW_DB) flow/views_lef.tcl $(COMMON) $(ECO_LIBS)
 	$(call view_session,views_lef,views_lef,)
 
-$(VIEWS)/dfs_detector.v $(VIEWS)/dfs_detector_pg.v &: $(VIEW_DB) flow/views_netlist.tcl $(COMMON)
+$(VIEWS)/dfs_detector.v $(VIEWS)/dfs_detector_pg.v &: $(VIEW_DB) flow/views_netlist.tcl $(COMMON) $(ECO_LIBS)
 	$(call view_session,views_netlist,views_netlist,)
 
 # ASAP7 ships one extraction rules file, so there is one SPEF for all three timing corners
-$(VIEWS)/dfs_detector.spef: $(VIEW_DB) flow/views_spef.tcl $(COMMON)
+$(VIEWS)/dfs_detector.spef: $(VIEW_DB) flow/views_spef.tcl $(COMMON) $(ECO_LIBS)
 	$(call view_session,views_spef,views_spef,)
 
 # write_timing_model counts the driving cell of the clock port into every arc, so the models are
@@ -51,10 +51,10 @@ $(VIEW_WORK)/func_model.sdc: constraints/func.sdc
 	@test "$$(grep -c '^set_driving_cell ' $<)" = 1 || (echo "$<: expected one set_driving_cell line"; false)
 	grep -v '^set_driving_cell ' $< > $@
 
-$(VIEWS)/dfs_detector_%.lib: $(VIEW_DB) $(VIEWS)/dfs_detector.spef $(VIEW_WORK)/func_model.sdc flow/views_liberty.tcl $(COMMON)
+$(VIEWS)/dfs_detector_%.lib: $(VIEW_DB) $(VIEWS)/dfs_detector.spef $(VIEW_WORK)/func_model.sdc flow/views_liberty.tcl $(COMMON) $(ECO_LIBS)
 	$(call view_session,views_liberty_$*,views_liberty,CORNER=$* MODEL_SDC=$(VIEW_WORK)/func_model.sdc)
 
-$(VIEWS)/dfs_detector_%.sdc: $(VIEW_DB) $(VIEWS)/dfs_detector.spef constraints/%.sdc flow/views_sdc.tcl $(COMMON)
+$(VIEWS)/dfs_detector_%.sdc: $(VIEW_DB) $(VIEWS)/dfs_detector.spef constraints/%.sdc flow/views_sdc.tcl $(COMMON) $(ECO_LIBS)
 	$(call view_session,views_sdc_$*,views_sdc,MODE=$*)
 
 # Read-back of every view; the summary is kept only when all pass

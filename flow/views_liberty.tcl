@@ -1,5 +1,6 @@
 # Timing model of the block at one corner, functional mode
 source flow/settings.tcl
+source flow/eco_libs.tcl
 set build_dir $::env(BUILD_DIR)
 set views_dir $build_dir/views
 set corner $::env(CORNER)

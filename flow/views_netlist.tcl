@@ -1,5 +1,6 @@
 # Netlists of the final database, for timing and for LVS
 source flow/load.tcl
+source flow/eco_libs.tcl
 set_thread_count $::env(VIEW_THREADS)
 load_checkpoint 6_final
 set views_dir $build_dir/views

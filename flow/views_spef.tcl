@@ -1,5 +1,6 @@
 # Extracted parasitics of the final database
 source flow/settings.tcl
+source flow/eco_libs.tcl
 set build_dir $::env(BUILD_DIR)
 set views_dir $build_dir/views
 set_thread_count $::env(VIEW_THREADS)

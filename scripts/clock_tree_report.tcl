@@ -1,5 +1,6 @@
 # Clock insertion delay and skew at every sink, SRAM clock pins included
 source flow/settings.tcl
+source flow/eco_libs.tcl
 
 proc fail {message} {
   puts "FAIL $message"

@@ -1,5 +1,6 @@
 # Read-back of one kind of hand-off view, in sta or openroad
 source flow/settings.tcl
+source flow/eco_libs.tcl
 
 proc result {passed label detail} {
   puts "[expr {$passed ? {PASS} : {FAIL}}] $label: $detail"
