@@ -244,8 +244,11 @@ finding (L6) is the one RTL change after the freeze.
        the ECO stage swaps threshold voltage on the extracted database:
        SLVT clock gates for SRAMs with short write paths, SLVT on paths
        under 5 ps of setup where hold has room. It prints its figures
-       before and after.
-     - runs R10 to R15 (slack and clocks in sign-off, ECO stage log)
+       before and after. R14 and R15 still ended at +2.9 and +1.4 ps of hold
+       at FF, so the ECO stage also steps the cells of short paths to RVT,
+       launching flop first, until every register and SRAM endpoint has
+       8 ps.
+     - runs R10 to R17 (slack and clocks in sign-off, ECO stage log)
    * - L9
      - The outline script's generated comment names the flop count of the
        netlist before the last RTL change.

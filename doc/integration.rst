@@ -9,9 +9,11 @@ registers are described in the *DFS detector interface* and the behaviour in
 the *DFS detector specification*. This document gives what the top level needs
 to place, clock, constrain, power and test the block.
 
-Figures carry the run that produced them (see *Runs*). R14 (base) and R15
-(short) are the signed-off revisions of release 1.0, built by one ``make
-signoff`` from a clean checkout.
+Figures carry the run that produced them (see *Runs*). R16 (base) and R17
+(short) are the signed-off revisions of release 1.1, built by one ``make
+signoff`` from a clean checkout. Their stages up to detailed routing are those
+of R14 and R15, and the ECO stage changed only the threshold voltage of some
+cells, so every placement, pin and wire is as it was there.
 
 Outline and revisions
 ---------------------
@@ -33,12 +35,12 @@ limits. The ``short`` revision keeps the width and the south-west origin of
      - 261.522 x 131.760
      - 259.362 x 129.600
      - 48.20%
-     - R14
+     - R16
    * - ``short``
      - 261.522 x 119.880
      - 259.362 x 117.720
      - 53.07%
-     - R15
+     - R17
 
 The core sits 1.08 um inside the die on every side. Signals are routed on M2
 to M7, and the power grid has its straps on M8 and M9 above them.
@@ -50,7 +52,7 @@ short north edge and have the same shapes in both revisions. The north row of
 macros sits against the north core edge, so it moves down with that edge in the
 short revision, and the 18 north pins move down by 11.880 um at unchanged x.
 ``make check-revisions-final`` confirms this on the two final databases and
-``make check-revisions-lef`` on the two abstract LEF views (R14 and R15): 335
+``make check-revisions-lef`` on the two abstract LEF views (R16 and R17): 335
 ports and supply pins unchanged, 18 north pins moved.
 
 Pins
@@ -76,33 +78,33 @@ to east.
      - y = 36.684 to 83.148
      - ``rx1_q``, ``rx1_i``, ``rx1_valid``, ``rx0_q``, ``rx0_i``,
        ``rx0_valid``
-     - R14
+     - R16
    * - East
      - 198
      - M4 and M6, alternating
      - y = 3.084 to 114.384
      - ``irq_vacate``, ``report_ready``, ``report_valid``, ``report_data``,
        ``mask_stream``, ``mask_valid``, ``mask_bits``
-     - R14
+     - R16
    * - South
      - 85
      - M5
      - x = 16.092 to 89.100
      - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``psel``, ``penable``,
        ``pwrite``, ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``
-     - R14
+     - R16
    * - North
      - 18
      - M5
      - x = 87.180 to 174.348
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - R14
+     - R16
    * - Supply
      - 24 ``VDD``, 24 ``VSS``
      - M9
      - x = 3.080 to 256.880
      - ``VSS`` and ``VDD`` alternating every 5.4 um
-     - R14
+     - R16
 
 The samples enter between the two west overlap buffers, and no macro lies
 within 20 um of the east edge, so the mask and report buses have a free
@@ -233,7 +235,7 @@ in both directions, and both reset pins are timed from ``clk``.
 Delays are counted from the clock arrival at a register near the block's mean
 insertion delay, not from the clock pin. The neighbours' registers must
 therefore be clocked in balance with ours, about 324 ps after the ``clk`` pin
-at SS (R14, see Timing results). The sample inputs and the mask, report and
+at SS (R16, see Timing results). The sample inputs and the mask, report and
 interrupt outputs have their own port registers on ungated clock leaves, which
 keeps them within the port skew of the timing results. Every input is assumed
 to be driven by a ``BUFx2_ASAP7_75t_L``, and every output to drive 5 fF. A
@@ -262,17 +264,17 @@ between the clocks.
      - ``clk``
      - 1,533
      - ``scan_in`` inverted
-     - R14
+     - R16
    * - 3
      - ``clk``
      - 1,534
      - ``scan_in``
-     - R14
+     - R16
    * - 7
      - ``pclk``
      - 458
      - ``scan_in``
-     - R14
+     - R16
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. A bit driven on
 ``scan_in`` appears on ``scan_out`` exactly the chain's length of shift cycles
@@ -280,12 +282,12 @@ later, inverted when the length is odd, because every stage feeds its ``QN``
 output to the next scan input. The longest chain takes 15.35 us to load at
 100 MHz. The eight reset synchronizer flops are not in any chain.
 ``make check-scan-shift-final`` flushes all eight chains of the routed
-netlist (pass on the final databases of R14 and R15).
+netlist (pass on the final databases of R16 and R17).
 
 The SRAM macros are not part of the chains. Every macro clock gate is closed
 and every macro enable is held low while ``scan_en`` is 1, so the macros are
-neither read nor written during shift. The scan shift simulation of the R14
-and R15 netlists saw no macro clock edge and no macro enable high while
+neither read nor written during shift. The scan shift simulation of the R16
+and R17 netlists saw no macro clock edge and no macro enable high while
 ``scan_en`` was 1.
 
 In test mode each reset synchronizer passes its pin straight to its output,
@@ -314,18 +316,31 @@ fed at all 24 pins of each rail, as the specification asks.
    * - All M9 supply pins
      - 1.18% (8.3 mV) base, 0.67% (4.7 mV) short, estimate
      - 0.94% (6.6 mV) base, 0.65% (4.6 mV) short, estimate
-     - R14, R15
-   * - Assumed bump array, 50 um pitch, rows at y = 35 and 85 um
-     - 4.0% (28.2 mV), estimate
-     - 4.3% (29.9 mV), estimate
+     - R16, R17
+   * - Assumed bump array, 50 um pitch per rail, rows at y = 35 and 85 um,
+       16 um pads
+     - 2.77% (19.4 mV) base, 1.78% (12.5 mV) short, estimate
+     - 2.64% (18.5 mV) base, 2.18% (15.2 mV) short, estimate
+     - R18, R19
+   * - The same array, one feed point at each bump's centre
+     - 4.0% (28.2 mV) base, estimate
+     - 4.3% (29.9 mV) base, estimate
      - R8
 
 The limit is 3% per rail. The drop rests on the macro power below, so it is an
 estimate as well. With the bump array the worst drop lies under the north row
-of macros, at ``u_fft.u_stage2.u_delay.u_macro`` about 40 um from the nearest
-bump (R8). A bump layout that feeds the block directly must put a row within
-about 20 um of the base revision's north edge. The short revision has not been
-analysed.
+of macros, at ``u_fft.u_stage2.u_delay.u_macro``, about 40 um from the nearest
+bump row and above the north end of the M9 pins. ``make REV=base bump-ir``
+repeats the estimate: it feeds each rail at every point of its M9 straps that
+lies under a 16 um pad, every 2 um along the strap, and runs the sign-off
+command's drop analysis with those feed points. R8 fed the same array at one
+point for each bump, on the grid of that time, and read 4.0% and 4.3%, since
+the current then crowds into one spot of a 1.6 um strap. The figures cover
+the block's own grid only. A top-level grid between the bumps and the block's
+pins adds its own drop, and the two together must stay within 3%. With the
+north row 47 um below the base revision's north edge, as assumed here, that
+leaves the top level about 0.2 points, so a bump layout should put a row
+closer to the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -335,16 +350,16 @@ analysed.
      - Run
    * - Total
      - 78.3, estimate
-     - R14, R15
+     - R16, R17
    * - SRAM macros
      - 48.1, estimate
-     - R14, R15
+     - R16, R17
    * - Clock network
      - 9.8, estimate
-     - R14, R15
+     - R16, R17
    * - Leakage
      - 2.1, estimate
-     - R14, R15
+     - R16, R17
 
 The macros have only a typical Liberty view, and sign-off adds the
 specification's budget (2.0 mW per 1R1W macro, 1.5 mW per single-port macro)
@@ -362,28 +377,30 @@ Timing results
      - Value
      - Run
    * - Setup WNS, ``func``, SS / TT / FF
-     - base +17.5 / +173.3 / +236.8 ps, short +6.0 / +170.8 / +225.9 ps,
+     - base +17.5 / +173.1 / +236.9 ps, short +6.0 / +170.6 / +225.2 ps,
        estimate for paths through the macros
-     - R14, R15
+     - R16, R17
    * - Setup WNS, ``shift``, SS
      - base +849.8 ps, short +863.8 ps
-     - R14, R15
+     - R16, R17
    * - Hold WNS, ``func`` and ``shift``, SS / TT / FF
-     - base +19.2 / +9.8 / +2.9 ps, short +4.6 / +5.0 / +1.4 ps
-     - R14, R15
+     - base +18.9 / +10.0 / +2.7 ps, short +19.3 / +12.3 / +6.6 ps; at FF
+       every register and SRAM endpoint has at least +8.0 ps, and the worst
+       path is a ``scan_in`` port path
+     - R16, R17
    * - Removal
      - met; in ``shift`` not checked at the reset synchronizers' clear pins
        (see Scan)
-     - R14, R15
+     - R16, R17
    * - Clock latency / skew / port skew at SS
      - base 324.2 / 55.2 / 27.0 ps, short 332.9 / 55.9 / 33.3 ps
-     - R14, R15
+     - R16, R17
    * - ``clk`` insertion at SS, registers
      - base 318.9 to 378.2 ps, short 333.7 to 392.0 ps
-     - R14, R15
+     - R16, R17
    * - ``clk`` insertion at SS, SRAM clock pins
-     - base 370.1 to 397.3 ps, short 371.0 to 400.7 ps, estimate
-     - R14, R15
+     - base 369.9 to 393.7 ps, short 371.0 to 394.6 ps, estimate
+     - R16, R17
 
 Paths through the macros are timed with their typical view at every corner
 and a 10% derate instead of 5%, so their slack is an estimate.
@@ -423,7 +440,7 @@ Every view is read back by a tool that consumes it, and the target fails on
 a view that cannot be read: OpenSTA links the netlist and reads each
 Liberty model, the SPEF and both SDC files with it, OpenROAD reads the LEF,
 and KLayout opens the GDS. Both revisions' views were built and read back
-from the final databases of R14 and R15 (about 10 minutes each at three
+from the final databases of R16 and R17 (about 10 minutes each at four
 threads). The LEF has 351 signal pins, 24 ``VDD`` and 24 ``VSS`` pins on M9
 and the routing obstructions, and the two LEFs differ only in the north
 edge and its 18 pins.
@@ -431,15 +448,18 @@ edge and its 18 pins.
 Open items
 ----------
 
-Both revisions are signed off (R14, R15). What an integrator should still
+Both revisions are signed off (R16, R17). What an integrator should still
 know:
 
-* Hold margins at FF are thin: +2.9 ps (base) and +1.4 ps (short). A top
-  level that adds hold uncertainty or times the block flat should expect
-  about that much room, and flat timing inside a larger die can be a few
-  picoseconds worse than the block alone.
-* The drop with an assumed 50 um bump array (4.0% and 4.3%, R8) is over the
-  3% limit; the bump layout must follow the advice under Supply and power.
+* Hold at FF: the ECO stage slows every register and SRAM endpoint of the
+  block to at least 8 ps, so that a top that times the block flat keeps some
+  room. The ports are held to the port budgets only. The worst port path is
+  ``scan_in[6]`` into a scan input in the base revision, +2.7 ps against an
+  input delay of 0 ps at the reference register, so a top must not drive the
+  scan inputs earlier than that budget.
+* With an assumed 50 um bump array and 16 um pads the block's own drop is
+  2.77% (base, R18), close to the 3% limit, which the top level shares; see
+  Supply and power.
 * Paths through the SRAMs, the power and the drop rest on the macros'
   typical-only views and are estimates.
 * The DRC deck ran on the windows that sign-off draws, not on the whole die.

@@ -1,22 +1,28 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of ``dfs_detector`` is the RTL, constraints and flow of commit
-``9233d1f``, built in two revisions: ``base`` (die 261.522 x 131.760 um) and
+Release 1.1 of ``dfs_detector`` is the RTL, constraints and flow of commit
+``ffc3451``, built in two revisions: ``base`` (die 261.522 x 131.760 um) and
 ``short`` (261.522 x 119.880 um, the north strip given up to the north
-neighbour). Later commits change documents and run records only, and leave
-the flow's files as they were at ``9233d1f``.
+neighbour). It differs from release 1.0 (commit ``9233d1f``) only in the ECO
+stage, which now slows short paths by RVT swaps until every register and
+SRAM endpoint has 8 ps of hold at FF, and in the scripts that read the RVT
+cells after it. The RTL, the constraints and every stage up to detailed
+routing are those of release 1.0. Later commits change documents and run
+records only.
 
 How it was built
 ----------------
 
 One ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
-``9233d1f``, with an empty build folder, built both revisions to GDS, ran the
-sign-off command on each and every own check (runs R14 and R15, see *Runs*).
-It took 3 h 57 min (02:05 to 06:02 UTC). The figures in the README's table are those of this run,
-and runs/signoff.csv holds its record. ``signoff run --release`` then judged
-the same two databases from a checkout beside the locked limits, against
-that record.
+``ffc3451`` built both revisions, ran the sign-off command on each and every
+own check (runs R16 and R17, see *Runs*). It took 67 min (07:44 to 08:51
+UTC). The build folder was a copy of release 1.0's (R14 and R15, 3 h 57 min
+from an empty folder). Synthesis to detailed routing had the same inputs, so
+their content stamps matched and the run started at the ECO stage. The
+figures in the README's table are those of this run, and runs/signoff.csv
+holds its record. ``signoff run --release`` then judged the same two
+databases against that record.
 
 Verdicts
 --------
@@ -28,17 +34,18 @@ Verdicts
      - ``make signoff``
      - ``signoff run --release``
    * - ``base``
-     - R14: SIGNOFF PASS, 27 checks pass
+     - R16: SIGNOFF PASS, 28 checks pass (``lock`` among them)
      - SIGNOFF PASS, 29 checks pass (``lock`` and ``record`` among them)
    * - ``short``
-     - R15: SIGNOFF PASS, 27 checks pass
+     - R17: SIGNOFF PASS, 28 checks pass
      - SIGNOFF PASS, 29 checks pass (``lock`` and ``record`` among them)
 
 Every own check passed in the same invocation: the scan shift through all
 eight chains of both routed netlists with the SRAMs idle, the Vt mix, the
 clock report with the SRAM clock pins, the four-state reset, the reset
 bypass, the floorplan and pin checks, and the pin comparison of the two
-final databases, each with its negative run.
+final databases, each with its negative run. The hand-off views of both
+revisions were built from the same databases and all ten read back.
 
 Targets
 -------
@@ -54,9 +61,10 @@ that are thin, and the figures that are estimates:
      - Short
      - Note
    * - Hold WNS at FF
-     - +2.9 ps
-     - +1.4 ps
-     - met; the ECO stage has no in-place way to slow an LVT-only path
+     - +2.7 ps
+     - +6.6 ps
+     - met; both on a ``scan_in`` port path, held to its budget. Every
+       register and SRAM endpoint has +8.0 ps or more.
    * - Setup WNS at SS
      - +17.5 ps
      - +6.0 ps

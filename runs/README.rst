@@ -175,10 +175,36 @@ placed standard cell area after routing is given in brackets.
      - 0 in 65 of 324 windows
      - 74,129
      - 9,710 (11,376)
+   * - R16 (r16_rvt_hold_eco.rst)
+     - one ``make signoff`` from a clean checkout of ``ffc3451``: ECO stage
+       with RVT swaps to 8 ps of hold, on R14's routed database; base
+     - GDS, whole sign-off run (PASS)
+     - +17.5
+     - 0
+     - +2.7 (FF, a scan input port; registers +8.0)
+     - 0
+     - 0 in 76 of 378 windows
+     - 74,129
+     - 9,710 (11,382)
+   * - R17 (r16_rvt_hold_eco.rst)
+     - as R16, on R15's routed database; short revision
+     - GDS, whole sign-off run (PASS)
+     - +6.0
+     - 0
+     - +6.6 (FF, a scan input port; registers +8.1)
+     - 0
+     - 0 in 65 of 324 windows
+     - 74,129
+     - 9,710 (11,376)
 
 R6 (r06_clock_tree_global_route.rst) took R4's base revision through the
 clock tree and global routing: setup WNS -19.4 ps and TNS -515.8 ps at SS,
 hold WNS -32.1 ps at FF, and no overflow (0 of 795,811 tracks over).
+
+R18 and R19 (r16_rvt_hold_eco.rst) ran only sign-off's drop analysis on the
+final databases of R16 and R17, with the grid fed from an assumed 50 um bump
+array of 16 um pads (``make bump-ir``) instead of the block pins: ``VDD``
+2.77% and ``VSS`` 2.64% in the base revision, 1.78% and 2.18% in the short one.
 
 The bench figures (frame period 320 cycles, mask latency 168 cycles, no frame
 lost) come from the workload run of every bench build since the front end
@@ -186,5 +212,5 @@ landed, and the coverage and mutant figures from ``signoff run --only
 lock,design,bench,coverage,mutants`` on the same RTL.
 
 runs/signoff.csv is written by ``signoff run signoff/dfs_detector.toml -D
-rev=REV --record`` and holds the main figures of R14 and R15, against which
+rev=REV --record`` and holds the main figures of R16 and R17, against which
 later whole runs, the ``--release`` runs among them, are compared.

@@ -10,7 +10,7 @@ pulse-log readout are over APB. It is one flat block in ASAP7 at 1.0 GHz, with
 15 SRAM macros, built in two revisions (`base` and `short`) from the same RTL,
 constraints and limits.
 
-| Base revision (R14) | Short revision (R15) |
+| Base revision (R16) | Short revision (R17) |
 |---|---|
 | ![Routed base revision](runs/img/routed_base.png) | ![Routed short revision](runs/img/routed_short.png) |
 
@@ -20,19 +20,22 @@ north strip of the base die to the north neighbour.
 
 ## Targets and results
 
-Both revisions are signed off. R14 (base) and R15 (short) are one `make
-signoff SIGNOFF_ARGS=--record` from a clean checkout of commit `9233d1f`,
-which built both revisions to GDS, ran the sign-off command on each (both
-SIGNOFF PASS) and every own check (all pass) in 3 h 57 min. The `--release`
-runs on the same databases are SIGNOFF PASS for both revisions, 29 checks each, with the locked limits compared and every figure within 2% of the record. Release 1.0 is this design
-(see doc/release.rst and [runs/r14_full_pass.rst](runs/r14_full_pass.rst)).
-Bench, coverage and mutant figures are from the same sign-off runs.
+Both revisions are signed off. R16 (base) and R17 (short) are one `make
+signoff SIGNOFF_ARGS=--record` from a clean checkout of commit `ffc3451`,
+which ran the sign-off command on each revision (both SIGNOFF PASS, 28
+checks with the locked limits compared) and every own check (all pass) in
+67 min. Its build folder was kept from R14 and R15 (commit `9233d1f`, 3 h
+57 min from an empty folder): synthesis to detailed routing had the same
+inputs, so their content stamps matched and only the ECO stage onward was
+rebuilt. The `--release` runs on the same databases are SIGNOFF PASS for both revisions, 29 checks each, with the locked limits and the record compared. Release 1.1 is this design (see doc/release.rst and
+[runs/r16_rvt_hold_eco.rst](runs/r16_rvt_hold_eco.rst)). Bench, coverage and
+mutant figures are from the same sign-off runs.
 
-| Target | Specification | Base (R14) | Short (R15) |
+| Target | Specification | Base (R16) | Short (R17) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks pass; `--release`: PASS, 29 checks with `lock` and `record` | PASS, 27 checks pass; `--release`: PASS, 29 checks |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks pass; `--release`: PASS, 29 checks with `lock` and `record` | PASS, 28 checks pass; `--release`: PASS, 29 checks |
 | Core clock | 1.0 GHz at SS 0.63 V 100 C | setup WNS +17.5 ps at SS in `func`, +849.8 ps in `shift`, TNS 0 | setup WNS +6.0 ps at SS in `func`, +863.8 ps in `shift`, TNS 0 |
-| Hold | closed at every corner | +19.2 / +9.8 / +2.9 ps at SS / TT / FF | +4.6 / +5.0 / +1.4 ps at SS / TT / FF |
+| Hold | closed at every corner | +18.9 / +10.0 / +2.7 ps at SS / TT / FF; at FF every register and SRAM endpoint +8.0 ps or more, the worst path a `scan_in` port | +19.3 / +12.3 / +6.6 ps; registers and SRAMs +8.1 ps or more at FF |
 | Removal | closed at every corner | met; not checked in `shift` at the reset synchronizers' clear pins, which the test-mode bypass deselects (reset bypass bench) | as base |
 | Slew | 320 ps at SS | worst 306.5 ps, 0 pins over | worst 305.9 ps, 0 pins over |
 | Routing | no DRC, no overflow | 0 router violations, no global-route overflow, 0 DRC markers judged (deck on 76 of 378 windows) | 0 router violations, no overflow, 0 DRC markers judged (65 of 324 windows) |
@@ -45,14 +48,14 @@ Bench, coverage and mutant figures are from the same sign-off runs.
 | Hold buffers | as few as the paths need | 4,039 (3,694 at the tree, 43 in shift, 302 at global route; R9: 6,161) | 3,968 (3,616, 48, 304) |
 | Die area | at most 34,459 um2 | 34,458.1 um2 (261.522 x 131.760 um) | 31,351.3 um2 (261.522 x 119.880 um) |
 | Starting utilization | 49% base, 54% short at RTL freeze | 48.20% in the frozen outline (49.00% at freeze) | 53.07% (53.95% at freeze) |
-| SLVT share | at most 35% of cells | 8.30% | 8.42% |
+| Vt mix | SLVT at most 35% of cells | SLVT 8.29%, 47 RVT cells from the ECO stage | SLVT 8.43%, 118 RVT cells |
 | Kept pins | unchanged between revisions | 335 ports and supply pins unchanged, 18 north pins follow the edge (final databases and LEF views) | |
 | Line and branch coverage | 90% | 99.7% lines, 99.1% branches | same RTL |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 75% (15 of 20) | same RTL |
-| Scan chains | 7 on `clk`, 1 on `pclk`, every chain shifts, SRAMs idle | all eight flush on the routed netlist, 15 macros idle (330 s) | all eight flush, 15 macros idle (449 s) |
+| Scan chains | 7 on `clk`, 1 on `pclk`, every chain shifts, SRAMs idle | all eight flush on the routed netlist, 15 macros idle (407 s) | all eight flush, 15 macros idle (411 s) |
 | Control outputs after reset | never unknown | none unknown over 2,000 cycles (four-state Icarus) | same RTL |
-| Clock | tree built, port skew in its window | sign-off clock check passes; latency 324.2 ps, skew 55.2 ps, port skew 27.0 ps at SS; `clk` registers 318.9 to 378.2 ps, SRAM clock pins 370.1 to 397.3 ps at SS | passes; 332.9, 55.9, 33.3 ps; registers 333.7 to 392.0 ps, SRAM pins 371.0 to 400.7 ps |
-| Hand-off views | every view read back | 10 of 10 read back (R14) | 10 of 10 read back (R15) |
+| Clock | tree built, port skew in its window | sign-off clock check passes; latency 324.2 ps, skew 55.2 ps, port skew 27.0 ps at SS; `clk` registers 318.9 to 378.2 ps, SRAM clock pins 369.9 to 393.7 ps at SS | passes; 332.9, 55.9, 33.3 ps; registers 333.7 to 392.0 ps, SRAM pins 371.0 to 394.6 ps |
+| Hand-off views | every view read back | 10 of 10 read back (R16) | 10 of 10 read back (R17) |
 
 ## Status
 
@@ -67,7 +70,8 @@ Closed: the specification, reference model and RTL of every unit; the
 self-checking testbench (all runs pass on the RTL and on both netlists); the
 `OPEN_TRACKS` builds at 24 and 32 slots; constraints for the `func` and
 `shift` modes; both revisions from a clean checkout to signed-off GDS in one
-`make signoff` (R14, R15), with every own check passing; the closure fixes of
+`make signoff` (R14, R15 from an empty build folder; R16, R17 with the ECO
+stage's hold margin), with every own check passing; the closure fixes of
 the routed review in the stages where the faults arise (design review L1 to
 L9); the hand-off views of both revisions and their read-back; the pin
 comparison of both final databases and both LEF views; coverage and mutants
@@ -75,27 +79,32 @@ at their bars.
 
 Open, or weak:
 
-- Hold margins are thin: +2.9 ps (base) and +1.4 ps (short) at FF. The ECO
-  stage swaps threshold voltage only, and the kit's RVT cells, which could
-  slow an LVT-only path in place, are not in the flow's libraries.
-- The flow's own timing of port paths into scan inputs is about 2 ps more
-  pessimistic than sign-off's (R15: -0.9 ps in the flow, at least +1.4 ps in
-  sign-off), so the ECO stage ends on a miss that sign-off does not see.
+- Hold at FF is at least 8 ps on every register and SRAM endpoint (R16,
+  R17), but the ports are held to their budgets only: the base revision's
+  `scan_in[6]` path is +2.7 ps. The flow and sign-off each pick the
+  reference register of a port's input delay, and their figures for port
+  paths into scan inputs differ by a few ps either way (base `scan_in[6]`
+  over 8 ps in the flow and +2.7 ps in sign-off, short `scan_in[5]` +2.9 and
+  +6.6 ps), so the ECO stage's margin does not reach the ports.
+- R16 and R17 reused R14 and R15's stages up to detailed routing, whose
+  inputs did not change; the last run from an empty build folder is R14/R15.
 - Detailed routing did not repeat R10 on the same global route (-5.7 against
   +1.9 ps routed setup); the ECO stage absorbs the difference.
 - The DRC deck samples windows of the die (76 of 378 for the base revision,
   65 of 324 for the short one); other seeds were not run.
 - Power, the static drop and paths through the SRAMs rest on the macros'
-  typical-only views and are estimates. The drop with an assumed 50 um bump
-  array (4.0% and 4.3%, R8) is over 3%; see doc/integration.rst.
+  typical-only views and are estimates. With the grid fed from an assumed
+  50 um bump array of 16 um pads instead of the block pins, the block's own
+  drop is 2.77% (base, R18), close to the 3% that the top level shares; see
+  doc/integration.rst.
 - Capture with `test_mode` at 1 and `scan_en` at 0 has no timing mode of its
   own.
 - Mutant survivors: the draw catches 26 of 30 and 15 of 20 control mutants,
   above both bars, but the survivors have no better test yet. Among them are
   an FFT delay line's write enable held at 1 (no check watches a macro write
   while the core is in reset), a bank's frame end held at 1, the dropped
-  counter's saturation held open, and an inverted vote age test (R14 and
-  R15, sign-off's mutants report).
+  counter's saturation held open, and an inverted vote age test (R16 and
+  R17, sign-off's mutants report, the same survivors as R14 and R15).
 
 `signoff/pending` is empty.
 
@@ -154,7 +163,9 @@ Other targets: `make REV=short dpl` places the short revision,
 pins included), `make check-reset-bypass` simulates the reset synchronizers'
 test-mode bypass that the `shift` constraints rely on, `make check-clock` reports clock insertion delay and skew
 with the SRAM clock pins, `make check-scan-shift-final` shifts every chain of
-the routed netlist and watches the SRAM ports, `make outline` re-sizes the
+the routed netlist and watches the SRAM ports, `make REV=base bump-ir` estimates the static drop
+with the grid fed from an assumed bump array of 16 um pads instead of the
+block pins (`BUMP_ROWS` sets the rows; outside sign-off), `make outline` re-sizes the
 outline from the netlist (before RTL freeze only), and `python3
 model/gen_cases.py` regenerates the testbench cases. Each own check has a
 `-negative` target that shows it failing on a broken input.
