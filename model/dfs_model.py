@@ -1011,9 +1011,10 @@ def replay(case_dir, open_tracks):
             problems.append(f"stream {s} masks differ")
     if sorted(record.word() for record in result.records) != read_hex(case_dir / "records.hex"):
         problems.append("records differ")
+    # Input error and dropped-run counts are the saturating 16-bit registers
     figures = {6: len(result.masks_of(0)), 7: len(result.masks_of(1)),
-               8: result.input_errors[0], 9: result.input_errors[1],
-               10: result.dropped[0], 11: result.dropped[1],
+               8: min(result.input_errors[0], 0xFFFF), 9: min(result.input_errors[1], 0xFFFF),
+               10: min(result.dropped[0], 0xFFFF), 11: min(result.dropped[1], 0xFFFF),
                14: result.irq[0] | result.irq[1] << 1, 16: result.log_overruns}
     for index, value in figures.items():
         if counts[index] != value:
