@@ -428,6 +428,35 @@ def twiddle():
     return case
 
 
+def saturation():
+    rng = np.random.default_rng(1313)
+    # Stream 0 alone: noise until the floors settle, then three pulse trains, each
+    # started by a restart. One pulse every 64 samples, 32 off the frame grid, sets every
+    # even bin and no odd one, so the 16 slots take the lowest of 64 runs and 48 are
+    # dropped per frame. A train must not start inside a frame, because a frame that holds
+    # a single pulse sets every bin and its wide track would take in all later runs. Trains
+    # end before the width limit, so their tracks close at the restart, while the stream is
+    # quiet and the fitter can free every slot.
+    settle = 56
+    trains = [462, 462, 462]
+    gap = 500
+    parts = [(settle, False)] + [(length, True) for length in trains]
+    slots = sum(frames_to_slots(length + 1) for length, _ in parts)
+    signal = Signal(slots, rng)
+    times = []
+    first = 0
+    start = 0
+    for length, pulses in parts:
+        count = frames_to_slots(length + 1)
+        if pulses:
+            signal.tones[start + dm.HOP // 2:start + count:dm.HOP] += 2047
+        times += regular_times(count, first)
+        first = times[-1] + gap
+        start += count
+    config = short_config(threshold=0xFF, pulse_max=0xFFFF, gap_frames=1, width_limit=511)
+    return Case("saturation", config, samples(0, signal, times))
+
+
 # Checks of the scenarios themselves
 
 def runs_per_mask(result, stream, first, last):
@@ -542,6 +571,12 @@ def verify(case, result):
         summary += ", largest component " + ", ".join(
             f"{where} {value:.2f}" for where, value in dm.HEADROOM.items()
             if where.startswith(("stage 7", "W")))
+
+    if case.name == "saturation":
+        runs = [len(dm.TrackMerger.runs(dm.merger_order(frame.mask)))
+                for frame in result.frames[0] if frame.epoch > 0]
+        assert result.dropped[0] > 0xFFFF + 100, (result.dropped, min(runs), max(runs))
+        summary += f", runs per train mask {min(runs)}..{max(runs)}"
     return summary
 
 
@@ -607,6 +642,7 @@ BUILDERS = {
     "floor": floor,
     "votes": votes,
     "twiddle": twiddle,
+    "saturation": saturation,
 }
 
 
