@@ -86,7 +86,8 @@
       "+test=reset_min",
       "+test=floor",
       "+test=votes",
-      "+test=twiddle"
+      "+test=twiddle",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

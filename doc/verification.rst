@@ -229,6 +229,11 @@ All runs use ``+period_ns`` for the ``clk`` period, and ``pclk`` is 10 ns.
      - full-scale tones at the twiddle angles
      - R15
      - nothing beyond the case
+   * - ``saturation``
+     - stream 0 drops 66,417 runs in 1,442 frames; ``DROPPED0`` and
+       ``DROPPED1`` polled during the stimulus and may never fall
+     - ``DROPPED`` saturation
+     - at least 65,535 dropped runs of stream 0
 
 Where a case lacks what its run needs, the run fails with the reason, since
 the run would otherwise pass without testing its point.
@@ -281,6 +286,8 @@ from the project root, with these plusargs:
      - ``+test=NAME``
    * - floor, votes, twiddle
      - ``+test=NAME``
+   * - saturation
+     - ``+test=saturation``
 
 The bench includes tb/dfs_bench.svh by its path from the project root, reads
 tests/cases/ and writes nothing. Its watchdog ends a run after three times the

@@ -563,6 +563,8 @@ task automatic test_reset_min();
     play_case();
 endtask
 
+`include "tb/core_tests.svh"
+
 // Run selection
 initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -588,6 +590,7 @@ initial begin
         "floor": test_floor();
         "votes": test_votes();
         "twiddle": test_twiddle();
+        "saturation": test_saturation();
         default: fail($sformatf("unknown test %s", test_name));
     endcase
 
