@@ -86,8 +86,7 @@
       "+test=reset_min",
       "+test=floor",
       "+test=votes",
-      "+test=twiddle",
-      "+test=saturation"
+      "+test=twiddle"
     ]
   },
   "spec": "doc/plan.rst",

@@ -165,9 +165,12 @@ All runs use ``+period_ns`` for the ``clk`` period, and ``pclk`` is 10 ns.
      - case tracks16: 32 emitters per stream at the default 16 slots;
        ``FRAMES0`` and ``FRAMES1`` polled during the stimulus, and no count
        may be read before its mask has left the pins or within three ``pclk``
-       periods after it
-     - R1, ``DROPPED`` rule, status channel
-     - dropped runs, no lost frame
+       periods after it. Then case saturation, where stream 0 drops 66,417
+       runs in 1,442 frames: ``DROPPED0`` and ``DROPPED1`` are polled and may
+       never fall, and ``DROPPED0`` ends at 65,535
+     - R1, ``DROPPED`` rule and saturation, status channel
+     - dropped runs, no lost frame; saturation 65,535 or more dropped runs of
+       stream 0
    * - ``jitter``
      - jitter, off-grid samples, gaps, a stream stopping with an open pulse
        and restarting
@@ -229,11 +232,6 @@ All runs use ``+period_ns`` for the ``clk`` period, and ``pclk`` is 10 ns.
      - full-scale tones at the twiddle angles
      - R15
      - nothing beyond the case
-   * - ``saturation``
-     - stream 0 drops 66,417 runs in 1,442 frames; ``DROPPED0`` and
-       ``DROPPED1`` polled during the stimulus and may never fall
-     - ``DROPPED`` saturation
-     - at least 65,535 dropped runs of stream 0
 
 Where a case lacks what its run needs, the run fails with the reason, since
 the run would otherwise pass without testing its point.
@@ -286,8 +284,6 @@ from the project root, with these plusargs:
      - ``+test=NAME``
    * - floor, votes, twiddle
      - ``+test=NAME``
-   * - saturation
-     - ``+test=saturation``
 
 The bench includes tb/dfs_bench.svh by its path from the project root, reads
 tests/cases/ and writes nothing. Its watchdog ends a run after three times the

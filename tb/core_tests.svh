@@ -23,6 +23,8 @@ endtask
 
 // More dropped runs than DROPPED0 can count
 task automatic test_saturation();
+    load_case("saturation");
+    arm_watchdog(longint'(counts[5]) * 3 + 1_500_000);
     require(counts[10] == 32'hFFFF, "stream 0 drops fewer than 65,535 runs");
 
     prepare_case();

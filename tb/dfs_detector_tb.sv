@@ -579,7 +579,10 @@ initial begin
 
     case (test_name)
         "workload": test_workload();
-        "tracks": test_tracks();
+        "tracks": begin
+            test_tracks();
+            test_saturation();
+        end
         "jitter": test_jitter();
         "collide": test_collide();
         "backpressure": test_backpressure();
