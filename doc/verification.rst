@@ -232,6 +232,11 @@ All runs use ``+period_ns`` for the ``clk`` period, and ``pclk`` is 10 ns.
      - full-scale tones at the twiddle angles
      - R15
      - nothing beyond the case
+   * - ``split``, played after ``twiddle`` in the same run
+     - a band in slot 9 of stream 0 that splits into its two edge runs, the
+       upper run joining the track through the previous range alone
+     - merger compare rule
+     - a stream 0 record seven bins wide, no dropped run
 
 Where a case lacks what its run needs, the run fails with the reason, since
 the run would otherwise pass without testing its point.
@@ -285,7 +290,10 @@ from the project root, with these plusargs:
    * - floor, votes, twiddle
      - ``+test=NAME``
 
-The bench includes tb/dfs_bench.svh by its path from the project root, reads
+Sign-off allows twelve runs, so the ``tracks`` run plays the saturation case
+after tracks16 and the ``twiddle`` run plays the split case after its own.
+The bench includes tb/dfs_bench.svh, tb/core_tests.svh and tb/track_tests.svh
+by their paths from the project root, reads
 tests/cases/ and writes nothing. Its watchdog ends a run after three times the
 stimulus length plus 1.5 ms of simulated time.
 

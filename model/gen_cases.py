@@ -457,6 +457,23 @@ def saturation():
     return Case("saturation", config, samples(0, signal, times))
 
 
+def split():
+    rng = np.random.default_rng(1313)
+    frames = 28
+    slots = frames_to_slots(frames + 1)
+    signal = Signal(slots, rng)
+    # Nine tones take slots 0 to 8 and the band above them takes slot 9. From frame 21 only
+    # the band's edge tones stay. The upper edge run then touches the slot only through
+    # its previous range, because the lower edge run has already extended it in that frame.
+    for f in range(6, 60, 6):
+        signal.tone(f, frames_to_slots(16), slots, 400, ramp=32)
+    for f in range(80, 87, 2):
+        stop = slots if f in (80, 86) else frames_to_slots(22)
+        signal.tone(f, frames_to_slots(18), stop, 400, ramp=32, phase=0.0)
+    stimulus = samples(0, signal, regular_times(slots, 0))
+    return Case("split", short_config(floor_shift=1), stimulus)
+
+
 # Checks of the scenarios themselves
 
 def runs_per_mask(result, stream, first, last):
@@ -549,6 +566,15 @@ def verify(case, result):
         assert result.irq == [1, 0]
         assert len(result.bursts[1]) == 1
         summary += f", votes at each burst {counts}"
+
+    if case.name == "split":
+        band = [r for r in records if r.f_min <= 80 and r.f_max >= 86]
+        assert len(band) == 1 and band[0].track.slot == 9 and not result.dropped[0], band
+        split = [frame.index for frame in result.frames[0]
+                 if len([run for run in dm.TrackMerger.runs(dm.merger_order(frame.mask))
+                         if run[0] >= 79 and run[1] <= 87]) == 2]
+        assert len(split) >= 4, split
+        summary += f", band split in frames {split[0]} to {split[-1]}"
 
     if case.name == "apb":
         assert result.irq[0] == 1 and any(r.track.cause == "width limit" for r in records)
@@ -643,6 +669,7 @@ BUILDERS = {
     "votes": votes,
     "twiddle": twiddle,
     "saturation": saturation,
+    "split": split,
 }
 
 

@@ -564,6 +564,7 @@ task automatic test_reset_min();
 endtask
 
 `include "tb/core_tests.svh"
+`include "tb/track_tests.svh"
 
 // Run selection
 initial begin
@@ -592,8 +593,12 @@ initial begin
         "reset_min": test_reset_min();
         "floor": test_floor();
         "votes": test_votes();
-        "twiddle": test_twiddle();
+        "twiddle": begin
+            test_twiddle();
+            test_split();
+        end
         "saturation": test_saturation();
+        "split": test_split();
         default: fail($sformatf("unknown test %s", test_name));
     endcase
 
