@@ -225,9 +225,13 @@ All runs use ``+period_ns`` for the ``clk`` period, and ``pclk`` is 10 ns.
      - R5, R6, C1
      - an all-ones mask, a record spanning ``f`` = 64
    * - ``votes``
-     - burst voting against ``checks.hex``
-     - R7, C2
-     - checks, an ``IRQ`` clear and a ``VOTE_CLEAR``
+     - burst voting against ``checks.hex``; the vote counts in ``STATUS``
+       polled during the stimulus and bounded by the bursts of the chirped
+       records reported (a vote well inside ``window`` must count, one older
+       than ``window`` plus an ageing pass must not)
+     - R7, C2, ageing rule
+     - checks, an ``IRQ`` clear and a ``VOTE_CLEAR``, polls that must see a
+       vote of each stream
    * - ``twiddle``
      - full-scale tones at the twiddle angles
      - R15
@@ -293,9 +297,9 @@ from the project root, with these plusargs:
 Sign-off allows twelve runs, so the ``tracks`` run plays the saturation case
 after tracks16 and the ``twiddle`` run plays the split case after its own.
 The bench includes tb/dfs_bench.svh, tb/core_tests.svh and tb/track_tests.svh
-by their paths from the project root, reads
-tests/cases/ and writes nothing. Its watchdog ends a run after three times the
-stimulus length plus 1.5 ms of simulated time.
+by their paths from the project root, reads tests/cases/ and writes nothing.
+Its watchdog ends a run after three times the stimulus length plus 1.5 ms of
+simulated time.
 
 Own checks
 ----------

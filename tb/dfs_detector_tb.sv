@@ -146,6 +146,7 @@ task automatic test_votes();
     require(case_has_event(ADDR_IRQ), "no interrupt clear");
     require(case_has_event(ADDR_VOTE_CLEAR), "no vote clear");
     prepare_case();
+    start_vote_poller();
     play_case();
 endtask
 
