@@ -131,8 +131,9 @@ No check sees a macro access while ``core_reset`` is asserted, so the mutant
 that holds the first FFT delay line's write enable at 1 survives. A check in
 the macro models, which rebuilt ``core_reset`` from the block's pins by an
 upward reference, caught it, but sign-off reads each model on its own and
-could not compile them (R10), so it was taken out again. The check belongs in
-the bench.
+could not compile them (R10), so it was taken out again. The bench sees only
+the block's ports, and the specification states no rule for the macros during
+reset, so this mutant stays a survivor.
 
 The latency and order checks rest on the bench's own framing. It applies the
 grid rule to the pins, counts complete frames and input errors per stream, and

@@ -206,6 +206,11 @@ final databases of R16 and R17, with the grid fed from an assumed 50 um bump
 array of 16 um pads (``make bump-ir``) instead of the block pins: ``VDD``
 2.77% and ``VSS`` 2.64% in the base revision, 1.78% and 2.18% in the short one.
 
+R20 (r20_mutant_tests.rst) is ``signoff run --only
+lock,design,bench,coverage,mutants`` on commit ``1bdedc7``, after checks for
+three mutant survivors were added to the bench: all pass, 26 of 30 and 18 of
+20 control mutants caught (R16: 15 of 20).
+
 The bench figures (frame period 320 cycles, mask latency 168 cycles, no frame
 lost) come from the workload run of every bench build since the front end
 landed, and the coverage and mutant figures from ``signoff run --only

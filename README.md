@@ -28,8 +28,11 @@ checks with the locked limits compared) and every own check (all pass) in
 57 min from an empty folder): synthesis to detailed routing had the same
 inputs, so their content stamps matched and only the ECO stage onward was
 rebuilt. The `--release` runs on the same databases are SIGNOFF PASS for both revisions, 29 checks each, with the locked limits and the record compared. Release 1.1 is this design (see doc/release.rst and
-[runs/r16_rvt_hold_eco.rst](runs/r16_rvt_hold_eco.rst)). Bench, coverage and
-mutant figures are from the same sign-off runs.
+[runs/r16_rvt_hold_eco.rst](runs/r16_rvt_hold_eco.rst)). Bench and coverage
+figures are from the same sign-off runs, and the mutant figures from R20, a
+function-only sign-off run after three bench checks were added (commit
+`1bdedc7`; the RTL and layout are unchanged, and R16's own bench, coverage and
+mutant checks passed at 26 of 30 and 15 of 20).
 
 | Target | Specification | Base (R16) | Short (R17) |
 |---|---|---|---|
@@ -51,7 +54,7 @@ mutant figures are from the same sign-off runs.
 | Vt mix | SLVT at most 35% of cells | SLVT 8.29%, 47 RVT cells from the ECO stage | SLVT 8.43%, 118 RVT cells |
 | Kept pins | unchanged between revisions | 335 ports and supply pins unchanged, 18 north pins follow the edge (final databases and LEF views) | |
 | Line and branch coverage | 90% | 99.7% lines, 99.1% branches | same RTL |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 75% (15 of 20) | same RTL |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) (R20; R16: 75%) | same RTL |
 | Scan chains | 7 on `clk`, 1 on `pclk`, every chain shifts, SRAMs idle | all eight flush on the routed netlist, 15 macros idle (407 s) | all eight flush, 15 macros idle (411 s) |
 | Control outputs after reset | never unknown | none unknown over 2,000 cycles (four-state Icarus) | same RTL |
 | Clock | tree built, port skew in its window | sign-off clock check passes; latency 324.2 ps, skew 55.2 ps, port skew 27.0 ps at SS; `clk` registers 318.9 to 378.2 ps, SRAM clock pins 369.9 to 393.7 ps at SS | passes; 332.9, 55.9, 33.3 ps; registers 333.7 to 392.0 ps, SRAM pins 371.0 to 394.6 ps |
@@ -99,12 +102,14 @@ Open, or weak:
   doc/integration.rst.
 - Capture with `test_mode` at 1 and `scan_en` at 0 has no timing mode of its
   own.
-- Mutant survivors: the draw catches 26 of 30 and 15 of 20 control mutants,
-  above both bars, but the survivors have no better test yet. Among them are
-  an FFT delay line's write enable held at 1 (no check watches a macro write
-  while the core is in reset), a bank's frame end held at 1, the dropped
-  counter's saturation held open, and an inverted vote age test (R16 and
-  R17, sign-off's mutants report, the same survivors as R14 and R15).
+- Mutant survivors: the draw catches 26 of 30 and 18 of 20 control mutants
+  (R20). Three new checks catch the dropped counter's saturation held open,
+  a bank's frame end held at 1 and an inverted vote age test. The six left
+  change nothing at the ports in functional use: two clock-gate or reset-only
+  changes in the track merger, a drain counter that still reaches zero after
+  142 steps, a timebase change that only a one-edge reset could show, and two
+  SRAM writes or write clocks during reset, for which the specification
+  states no rule (doc/verification.rst and runs/r20_mutant_tests.rst).
 
 `signoff/pending` is empty.
 
