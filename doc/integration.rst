@@ -462,6 +462,7 @@ know:
   Supply and power.
 * Paths through the SRAMs, the power and the drop rest on the macros'
   typical-only views and are estimates.
-* The DRC deck ran on the windows that sign-off draws, not on the whole die.
+* The DRC deck ran on the windows that sign-off draws (two draws for each
+  revision, R16, R17), not on the whole die.
 * Only the ``func`` and ``shift`` modes are constrained. Capture with
   ``test_mode`` at 1 and ``scan_en`` at 0 has no mode of its own.

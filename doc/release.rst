@@ -8,8 +8,9 @@ neighbour). It differs from release 1.0 (commit ``9233d1f``) only in the ECO
 stage, which now slows short paths by RVT swaps until every register and
 SRAM endpoint has 8 ps of hold at FF, and in the scripts that read the RVT
 cells after it. The RTL, the constraints and every stage up to detailed
-routing are those of release 1.0. Later commits change documents and run
-records only.
+routing are those of release 1.0. Later commits change documents, run
+records and the testbench (three checks for mutant survivors, run R20), and
+leave the RTL, constraints and flow as they were.
 
 How it was built
 ----------------

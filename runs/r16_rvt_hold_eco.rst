@@ -157,6 +157,9 @@ SRAM pins.
      - 2.11 / 78.32
      - 2.11 / 78.32
 
+A second draw of DRC windows, ``signoff run --only drc --seed 2``, passed
+on both databases (76 of 378 and 65 of 324 windows, 0 judged markers).
+
 Slew (306.5 and 305.9 ps worst), IR drop (1.18% and 0.67% VDD), DRC, LVS,
 the cell count and area, clock latency and skew are the same as in R14 and
 R15, since no cell moved. The layout pictures are unchanged.

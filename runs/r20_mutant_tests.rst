@@ -121,7 +121,11 @@ Results
 The saturation case is long (464,201 cycles, 1,442 masks), because at most
 48 runs are dropped per frame and 65,536 drops need at least 1,366 frames.
 Its stimulus file is 1.6 MB. The gate-level simulation, which repeats every
-run on both netlists, grows with the simulated time (see below).
+run on both netlists, grows with the simulated time. ``signoff run --only
+gatesim`` on R16's base netlists with the new bench passed all 24 runs in
+485 s on its own; R16's gate-level check took 1,552 s inside the whole run,
+beside the other checks, so there is no like-for-like figure from before.
+The same check on R17's short netlists passed all 24 runs in 454 s.
 
 The ``rtl_simulation_s`` figures were taken under different machine loads
 and are not a measure of the new checks' cost; on an idle machine the

@@ -94,7 +94,9 @@ Open, or weak:
 - Detailed routing did not repeat R10 on the same global route (-5.7 against
   +1.9 ps routed setup); the ECO stage absorbs the difference.
 - The DRC deck samples windows of the die (76 of 378 for the base revision,
-  65 of 324 for the short one); other seeds were not run.
+  65 of 324 for the short one). A second draw (`--only drc --seed 2`) on R16
+  and R17 passed too, with 47,541 and 44,691 stock-rule markers not judged;
+  the whole die was not run.
 - Power, the static drop and paths through the SRAMs rest on the macros'
   typical-only views and are estimates. With the grid fed from an assumed
   50 um bump array of 16 um pads instead of the block pins, the block's own
