@@ -23,16 +23,18 @@ north strip of the base die to the north neighbour.
 Both revisions are signed off. R16 (base) and R17 (short) are one `make
 signoff SIGNOFF_ARGS=--record` from a clean checkout of commit `ffc3451`,
 which ran the sign-off command on each revision (both SIGNOFF PASS, 28
-checks with the locked limits compared) and every own check (all pass) in
-67 min. Its build folder was kept from R14 and R15 (commit `9233d1f`, 3 h
-57 min from an empty folder): synthesis to detailed routing had the same
+checks with the locked limits compared) and every own check (all pass) in 67
+min. Its build folder was kept from R14 and R15 (commit `9233d1f`, 3 h 57
+min from an empty folder): synthesis to detailed routing had the same
 inputs, so their content stamps matched and only the ECO stage onward was
-rebuilt. The `--release` runs on the same databases are SIGNOFF PASS for both revisions, 29 checks each, with the locked limits and the record compared. Release 1.1 is this design (see doc/release.rst and
+rebuilt. The `--release` runs on the same databases are SIGNOFF PASS for
+both revisions, 29 checks each, with the locked limits and the record
+compared. Release 1.1 is this design (see doc/release.rst and
 [runs/r16_rvt_hold_eco.rst](runs/r16_rvt_hold_eco.rst)). Bench and coverage
 figures are from the same sign-off runs, and the mutant figures from R20, a
 function-only sign-off run after three bench checks were added (commit
-`1bdedc7`; the RTL and layout are unchanged, and R16's own bench, coverage and
-mutant checks passed at 26 of 30 and 15 of 20).
+`1bdedc7`; the RTL and layout are unchanged, and R16's own bench, coverage
+and mutant checks passed at 26 of 30 and 15 of 20).
 
 | Target | Specification | Base (R16) | Short (R17) |
 |---|---|---|---|
