@@ -105,7 +105,8 @@ gave SIGNOFF PASS for both revisions with 29 checks each, ``lock`` and
 ``record`` among them (base 08:51 to 09:38 UTC, short 08:51 to 09:39, side
 by side). ``make REV=base views`` and ``make REV=short views`` built all ten
 views of each revision from the final databases and read each back (about
-9 minutes, side by side).
+9 minutes, side by side), and ``make check-revisions-lef`` found 335 pins
+unchanged and the 18 north pins moved between the two LEFs.
 
 Figures before and after
 ------------------------
