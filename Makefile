@@ -27,7 +27,7 @@ COMMON := flow/settings.tcl flow/load.tcl
 ECO_LIBS := flow/eco_libs.tcl
 TIMING := constraints/func.sdc flow/timing_checks.tcl
 
-.PHONY: all flow synth outline floorplan pdn scan gpl stitch dpl cts shift grt drt eco final report ir bump-ir ci ci-flow ci-function ci-tracks \
+.PHONY: all flow synth outline floorplan pdn scan gpl stitch dpl cts shift capture grt drt eco final report ir bump-ir ci ci-flow ci-function ci-tracks \
   check-reset-x check-reset-x-negative check-vt check-scan-shift check-scan-shift-negative \
   check-floorplan check-floorplan-negative check-revisions clean-rev signoff own-checks check-scan-shift-final check-clock check-clock-negative check-vt-final check-vt-negative check-revisions-negative FORCE \
   signoff-base signoff-short own-checks-revision own-checks-shared check-revisions-final check-reset-bypass check-reset-bypass-negative
@@ -36,13 +36,30 @@ TIMING := constraints/func.sdc flow/timing_checks.tcl
 all: flow
 flow: dpl report
 
+# OpenROAD orders some of its work by memory address: runs of detailed placement on the same
+# database mirrored 29,989, 29,991, 29,992 and 29,993 cells, at eight threads and at one. With address
+# randomization off, which every child session inherits, three runs in one folder wrote the same
+# database byte for byte, but a run with a longer build path did not, since the environment and the
+# paths that a session holds move its heap. So each stage runs with address randomization off, in
+# an environment of only the variables that the flow reads, and with the build folder given by its
+# path from the checkout's root; two checkouts at paths of different lengths then wrote the same
+# database.
+PIN_ADDRESSES := setarch $(shell uname -m) -R
+OPENROAD_DIR := $(dir $(shell command -v $(OPENROAD)))
+STAGE_ENV = env -i PATH=$(OPENROAD_DIR):/usr/bin:/bin FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(BUILD) REV=$(REV) \
+  DESIGN_JSON=$(DESIGN_JSON) OUTLINE_FILE=$(OUTLINE)
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME is not set: it names the installed OpenROAD flow scripts, whose ASAP7 platform the flow reads)
+endif
+
 # OpenROAD stage: runs flow/STAGE.tcl, fails on a constraint that matches nothing. Detailed routing
 # takes about 30 GB whatever its thread count, so the two revisions' routers take turns, each with
 # most of the machine.
 define openroad_stage
 	@mkdir -p $(BUILD)/logs
 	@echo "== $(1) ($(REV))"
-	@$(if $(filter drt,$(1)),THREADS=$(DRT_THREADS) flock build/.drt.lock) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
+	@$(if $(filter drt,$(1)),flock build/.drt.lock) $(STAGE_ENV) $(if $(filter drt,$(1)),THREADS=$(DRT_THREADS)) \
+	  $(PIN_ADDRESSES) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
 	  || (tail -n 30 $(BUILD)/logs/$(1).log; false)
 	@! grep -a -E '(STA|ORD|ODB)-[0-9]+\].*(not found|no valid objects)' $(BUILD)/logs/$(1).log \
 	  || (echo "$(1): a constraint or query matches nothing"; rm -f $(BUILD)/$(1).odb; false)
@@ -93,9 +110,10 @@ $(eval $(call stage,stitch,gpl.odb,))
 $(eval $(call stage,dpl,stitch.odb,$(TIMING)))
 $(eval $(call stage,cts,dpl.odb,$(TIMING)))
 $(eval $(call stage,shift,cts.odb,$(TIMING) constraints/shift.sdc))
-$(eval $(call stage,grt,shift.odb,$(TIMING)))
+$(eval $(call stage,capture,shift.odb,$(TIMING) constraints/capture.sdc))
+$(eval $(call stage,grt,capture.odb,$(TIMING)))
 $(eval $(call stage,drt,grt.odb,))
-$(eval $(call stage,eco,drt.odb,$(TIMING) $(ECO_LIBS) flow/extract.tcl flow/eco_check.tcl constraints/shift.sdc))
+$(eval $(call stage,eco,drt.odb,$(TIMING) $(ECO_LIBS) flow/extract.tcl flow/eco_check.tcl constraints/shift.sdc constraints/capture.sdc))
 
 # Final database, netlist, DEF and GDS
 $(BUILD)/stamps/final.hash: FORCE $(BUILD)/eco.odb

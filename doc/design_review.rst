@@ -256,3 +256,87 @@ finding (L6) is the one RTL change after the freeze.
      - The comment says which netlist sized the outline and that later
        netlists are placed in it unchanged.
      - none needed
+
+Review of a rebuild from an empty build folder
+----------------------------------------------
+
+Release 1.1 was built again from a clean checkout of its commit with an empty
+build folder (run R21). The base revision passed sign-off and the short
+revision failed its slew check at FF, so the margins of R14 to R17 held for one
+build only. Each finding below has its failing case from R21 and its fix in
+the stage where it arises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Slew is repaired at SS only: the ECO stage read its violators at the
+       slow corner, and no stage loaded the typical one. In R21 two scan
+       enable pins of ``u_merge.stream_bank[1].u_bank`` reached 320 ps at FF
+       (0.3039 ns at TT). One ``BUFx24`` drove 66 SE pins over a resistive
+       13 fF net: its own output slew is 39 ps at SS and 17 ps at FF, but
+       the wire adds 250 ps, and an SE pin loads 1.20 fF at FF against
+       1.05 fF at SS, so the far pins are slowest at FF (R17's database:
+       279 ps at SS, 298 ps at FF).
+     - serious
+     - The clock tree stage cuts every leaf net of the ``scan_en`` tree into
+       compact groups of at most 16 pins, each behind a ``BUFx4f`` at its
+       centre, and repairs the nets above. Global routing loads SS, TT and
+       FF, repairs with 25% slew and 20% capacitance margin, and repeats the
+       repair on the final routes until no pin is over 80% of the slew limit
+       or over its capacitance limit at any corner. The ECO
+       stage reads all three corners and fails on any pin over 300 ps or
+       over its capacitance limit at any of them.
+     - runs R22 (global route) and R23/R24 (electrical in sign-off, ECO
+       stage log)
+   * - B2
+     - The worst hold path at FF in both revisions is a ``scan_in`` port into
+       the first flop of its chain, +1.5 ps (base) and +5.2 ps (short), while
+       every register and SRAM endpoint has 8 ps. The flow chose the input
+       delay's reference register before the wires were estimated, and over
+       both corners at once, where sign-off chooses it on extracted wires,
+       one corner a run; in R16 the two registers' FF arrivals were about
+       5 ps apart.
+     - moderate
+     - Every stage now reads its constraints after the wire estimate or the
+       extracted parasitics. Global routing gives input port paths a 20 ps
+       hold margin, by one buffer in front of each endpoint pin below it
+       where setup has 100 ps of room. The ECO stage finds sign-off's
+       reference register at each corner and adds the difference to the
+       port paths' 8 ps margin.
+     - runs R22 and R23/R24 (slack in sign-off, ECO stage log)
+   * - B3
+     - The rebuild departs from R14 at detailed placement: the same
+       stitched database gave 29,989 mirrored cells in R14 and 29,992 in a
+       second build, while synthesis, floorplan, grid, scan, global placement
+       and stitching wrote byte-identical files. Runs on one database
+       mirrored 29,991 to 29,993 cells, with eight threads and with one:
+       OpenROAD orders some of its work by memory address.
+     - moderate
+     - Each OpenROAD stage runs with address randomization off
+       (``setarch -R``), in an environment of only the variables the flow
+       reads, with the build folder named from the checkout's root. Three
+       runs in one folder, and two from checkouts at paths of different
+       lengths, then wrote the same database byte for byte. Builds on
+       another machine or tool version may still differ, so the margins of
+       B1 and B2 are sized for the spread between R21 and R14 to R17.
+     - detailed placement runs in R22; stage logs of R23/R24 against R22
+   * - B4
+     - Scan capture (``test_mode`` 1, ``scan_en`` 0) was not timed: the
+       functional paths run at the tester clock and the reset pins reach
+       the registers' reset logic through the bypass, and neither ``func``
+       nor ``shift`` times those reset paths.
+     - moderate
+     - A ``capture`` mode (constraints/capture.sdc): both clocks at 100 MHz
+       from their own pins, the quarter-period port budgets of ``shift``,
+       and its own clock, port and crossing entries in sign-off's
+       configuration. A capture stage after the shift stage repairs its
+       hold with the 10 ps margin, and the ECO stage checks it after its
+       swaps.
+     - runs R22 (capture stage) and R23/R24 (sign-off in three modes)

@@ -88,7 +88,11 @@ Clocks, resets and modes
 
 The clocks are asynchronous. In ``func`` mode ``test_mode`` and ``scan_en``
 are 0. In ``shift`` mode both are 1 and both clocks run at 100 MHz from their
-own pins.
+own pins. Scan capture, the pulse between two shifts, is timed as a third mode,
+``capture``: ``test_mode`` is 1 and ``scan_en`` 0, both clocks run at 100 MHz
+from their own pins, every port has the quarter-period budget of ``shift``,
+and the reset pins reach the registers' synchronous reset logic through the
+bypass as data timed from ``clk``.
 
 Resets
 ~~~~~~

@@ -76,7 +76,10 @@ foreach entry $macro_gates {
 set cts_time [expr {[clock seconds] - $start}]
 
 # Port budgets against the built tree
+# The reference register of each port budget is chosen from the clock arrivals, so the wires are
+# estimated first, as sign-off reads its parasitics before the constraints.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1 > $report_dir/clock_skew_tree.rpt
@@ -88,6 +91,79 @@ report_timing_summary tree
 set start [clock seconds]
 unset_case_analysis [get_ports scan_en]
 repair_design
+
+# Scan-enable leaves
+# repair_design builds the scan_en tree for the slew limit at its wire estimate. In one build a
+# BUFx24 drove 66 SE pins over a 13 fF net: the wire's resistance, not the driver, gave 280 ps of
+# slew at the far pins at SS and 298 ps at FF, since an SE pin loads 1.20 fF at FF against 1.05 fF
+# at SS. So every leaf net of the tree is cut here into compact groups of at most se_group pins,
+# each behind its own buffer at the group's centre, and repair_design then rebuilds the nets above.
+set se_group 16
+set se_buffer BUFx4f_ASAP7_75t_L
+
+# Leaf nets of the tree below a port, each with the pins that it drives outside the tree
+proc tree_leaves {port} {
+  set todo [list [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]]
+  set leaves {}
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    set sinks {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(BUFx|INVx)} [get_property $cell ref_name]]} {
+        lappend todo [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend sinks $pin
+      }
+    }
+    if {[llength $sinks]} { lappend leaves [list $net $sinks] }
+  }
+  return $leaves
+}
+
+proc pin_xy {pin} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  lassign [$inst getLocation] x y
+  set master [$inst getMaster]
+  return [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+}
+
+# Halves a group of pins across its longer side until each part has at most size pins
+proc pin_groups {pins size} {
+  if {[llength $pins] <= $size} { return [list $pins] }
+  set placed [lmap pin $pins { list $pin {*}[pin_xy $pin] }]
+  set xs [lmap entry $placed { lindex $entry 1 }]
+  set ys [lmap entry $placed { lindex $entry 2 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lmap entry [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $placed] { lindex $entry 0 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [pin_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [pin_groups [lrange $sorted $half end] $size]]
+}
+
+set microns [[ord::get_db_block] getDbUnitsPerMicron]
+set se_buffers 0
+set se_largest 0
+foreach leaf [tree_leaves scan_en] {
+  lassign $leaf net sinks
+  set se_largest [expr {max($se_largest, [llength $sinks])}]
+  if {[llength $sinks] <= $se_group} continue
+  foreach group [pin_groups $sinks $se_group] {
+    set xs [lmap pin $group { lindex [pin_xy $pin] 0 }]
+    set ys [lmap pin $group { lindex [pin_xy $pin] 1 }]
+    set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($microns)}]
+    set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($microns)}]
+    insert_buffer -buffer_cell $se_buffer -load_pins $group -location [list $x $y] \
+      -buffer_name se_leaf_$se_buffers -net_name se_leaf_net_$se_buffers
+    incr se_buffers
+  }
+}
+repair_design
+set se_after 0
+foreach leaf [tree_leaves scan_en] { set se_after [expr {max($se_after, [llength [lindex $leaf 1]])}] }
+puts "scan_en: $se_buffers leaf buffers, largest leaf $se_largest pins before, $se_after after"
+if {$se_after > $se_group} { fail "a scan_en leaf net still drives $se_after pins" }
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 set design_time [expr {[clock seconds] - $start}]

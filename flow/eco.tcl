@@ -6,19 +6,19 @@ source flow/eco_libs.tcl
 # The flow's thread count is set in settings.tcl; a shared machine can lower it here
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 
-# Slow and fast corners
-define_corners slow fast
+# Slow, typical and fast corners, each of which sign-off judges for slew and capacitance
+set scenes {slow typical fast}
+define_corners {*}$scenes
 suppress_message STA 1212
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [concat $slow_libs $macro_libs] { read_liberty -corner slow $lib }
-# The macros' one view is read again for the fast corner, which STA-1140 reports as a warning.
+# The macros' one view is read again for the other corners, which STA-1140 reports as a warning.
+foreach lib [concat $typical_libs $macro_libs] { read_liberty -corner typical $lib }
 foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib }
 read_db $build_dir/drt.odb
 read_lef -library $rvt_lef
 source $platform/setRC.tcl
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 
 # Extracted parasitics, read for each corner
 # Extraction drops the router's patches from the database in memory, so it runs in a session of its
@@ -31,8 +31,7 @@ proc extract {stage} {
   # OpenRCX names a port's inner nodes PORT:N, which the SPEF reader does not find on a bus port
   # (STA-1652); those nets keep the rest of their parasitics, and sign-off extracts afresh.
   suppress_message STA 1652
-  read_spef -corner slow $build_dir/$stage.spef
-  read_spef -corner fast $build_dir/$stage.spef
+  foreach scene $::scenes { read_spef -corner $scene $build_dir/$stage.spef }
 }
 
 # Worst slacks after a full delay update
@@ -45,7 +44,7 @@ proc setup_wns {} {
 
 proc hold_wns {} {
   sta::delays_invalid
-  return [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min])}]
+  return [tcl::mathfunc::min {*}[lmap scene $::scenes { sta::worst_slack -scene $scene -min }]]
 }
 
 proc timing_line {stage} {
@@ -55,40 +54,91 @@ proc timing_line {stage} {
     [sta::worst_slack -scene fast -min] [sta::worst_slack -scene slow -min] [llength [slew_violators]]]
 }
 
+# Pins over a limit at any corner, from the checker's report of each corner
+proc violators {check} {
+  set pins {}
+  foreach scene $::scenes {
+    set file $::report_dir/${check}_eco_$scene.rpt
+    report_check_types -$check -violators -scenes $scene -no_line_splits > $file
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+        if {[lsearch -exact $pins $pin] < 0} { lappend pins $pin }
+      }
+    }
+    close $handle
+  }
+  return $pins
+}
+proc slew_violators {} { violators max_slew }
+proc cap_violators {} { violators max_capacitance }
+
+# Worst slew of one corner, from the checker's report
+proc worst_slew {scene} {
+  set file $::report_dir/slew_worst_eco_$scene.rpt
+  report_check_types -max_slew -scenes $scene -digits 1 -no_line_splits > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack]} { return [list $pin $slew] }
+  }
+  fail "no max slew line in $file"
+}
+
+# Extracted parasitics first, then the constraints
+# The reference register of each port budget is chosen from the clock arrivals, so the constraints
+# are read on the extracted wires, as sign-off reads them.
+file delete $build_dir/drt.spef
+extract drt
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
 # Slew limit of the ECO, under the cells' 320 ps, so that sign-off's own extraction has room
 set slew_limit 300
 set_max_transition $slew_limit [current_design]
 
-proc slew_violators {} {
-  set file $::report_dir/slew_eco.rpt
-  report_check_types -max_slew -violators -scenes slow -no_line_splits > $file
-  set handle [open $file]
-  set pins {}
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      if {[lsearch -exact $pins $pin] < 0} { lappend pins $pin }
-    }
+# Port reference registers as sign-off picks them
+# at_mean_arrival picks the register nearest the mean arrival at all loaded corners together, and
+# sign-off, which loads one corner a run, the nearest at that corner. A port path's hold slack here
+# is larger than sign-off's by the difference of the two registers' arrivals, so a port path's
+# margin below is the registers' margin plus that difference, where it is positive.
+proc reference_offset {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set keys [lsort [array names ::clock_arrival::chosen $name,*]]
+  if {![llength $keys]} { fail "no reference register chosen for $name" }
+  set flow_pin $::clock_arrival::chosen([lindex $keys end])
+  set flow_times [dict get [::clock_arrival::at_vertex [lindex [$flow_pin vertices] 0] rise 1] $name]
+  set rising {}
+  dict for {pin corners} $pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $times $name]} { lappend rising [dict get $times $name] }
   }
-  close $handle
-  return $pins
+  set worst 0.0
+  dict for {corner mean} $means {
+    set best ""
+    foreach times $rising {
+      if {![dict exists $times $corner]} continue
+      set time [dict get $times $corner]
+      if {$best eq "" || abs($time - $mean) < abs($best - $mean)} { set best $time }
+    }
+    set offset [sta::time_sta_ui [expr {[dict get $flow_times $corner] - $best}]]
+    puts [format "eco: %s reference register %s, %+.2f ps from sign-off's at %s" $name \
+      [sta::get_full_name $flow_pin] $offset $corner]
+    set worst [expr {max($worst, $offset)}]
+  }
+  return $worst
+}
+set port_offset [dict create]
+foreach clock {clk pclk} { dict set port_offset $clock [reference_offset $clock] }
+set data_inputs [lmap port [all_inputs] { if {[get_full_name $port] in {clk pclk}} continue; set port }]
+set input_names [lmap port $data_inputs { get_full_name $port }]
+
+proc port_hold {scene} {
+  set path_end [lindex [find_timing_paths -path_delay min -from $::data_inputs -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+  return [list [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] [get_full_name [[$path_end path] pin]]]
 }
 
-proc cap_violators {} {
-  set file $::report_dir/cap_eco.rpt
-  report_check_types -max_capacitance -violators -scenes slow -no_line_splits > $file
-  set handle [open $file]
-  set pins {}
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      if {[lsearch -exact $pins $pin] < 0} { lappend pins $pin }
-    }
-  }
-  close $handle
-  return $pins
-}
-
-file delete $build_dir/drt.spef
-extract drt
 timing_line routed
 report_timing_summary routed
 report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} -digits 1 \
@@ -152,7 +202,7 @@ proc path_cells {ends} {
       if {[get_property $pin is_register_clock]} break
       if {[get_property $pin direction] eq "output"} { lappend cells [list [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]] }
     }
-    lappend result [list [get_full_name [$path pin]] $cells]
+    lappend result [list [get_full_name [$path pin]] $cells [get_full_name [get_property $end startpoint]] [sta::get_name [$end target_clk]]]
   }
   return $result
 }
@@ -200,16 +250,23 @@ puts "eco: $swapped drivers to SLVT for slew"
 # where setup has room, until the endpoint reaches the margin. The margin keeps a few ps of hold
 # inside the block for a top that times it flat.
 set hold_margin 8
+set port_margin [expr {$hold_margin + max([dict get $port_offset clk], [dict get $port_offset pclk])}]
+puts [format "eco: hold margin %.1f ps on register paths, %.1f ps on port paths" $hold_margin $port_margin]
 set setup_room [dict create L 30 R 50]
 set slower [dict create SL L L R]
 for {set round 1} {$round <= 4} {incr round} {
   set start_setup [setup_wns]
   set count [llength $swaps]
-  set paths [path_cells [find_timing_paths -path_delay min -scenes {slow fast} -group_path_count 500 \
-    -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack]]
+  set paths {}
+  foreach entry [path_cells [find_timing_paths -path_delay min -scenes $scenes -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max $port_margin -sort_by_slack]] {
+    lassign $entry endpoint_pin cells startpoint clock
+    set target [expr {$startpoint in $input_names ? $hold_margin + [dict get $port_offset $clock] : $hold_margin}]
+    if {[pin_slack $endpoint_pin min] < $target} { lappend paths [list $endpoint_pin $cells $target] }
+  }
   if {[llength $paths] == 0} break
   foreach entry $paths {
-    lassign $entry endpoint_pin cells
+    lassign $entry endpoint_pin cells target
     set endpoint [db_inst [get_full_name [get_cells -of_objects [get_pins $endpoint_pin]]]]
     if {[[$endpoint getMaster] isBlock]} {
       foreach iterm [$endpoint getITerms] {
@@ -227,7 +284,7 @@ for {set round 1} {$round <= 4} {incr round} {
       }
     }
     foreach cell [lreverse $cells] {
-      if {[pin_slack $endpoint_pin min] >= $hold_margin} break
+      if {[pin_slack $endpoint_pin min] >= $target} break
       lassign $cell inst_name pin_name
       set inst [db_inst $inst_name]
       if {![regexp {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> flavor]} continue
@@ -266,7 +323,7 @@ for {set round 1} {$round <= 6} {incr round} {
     -slack_max $setup_margin -sort_by_slack]]
   if {[llength $paths] == 0} break
   foreach entry $paths {
-    lassign $entry endpoint_pin cells
+    lassign $entry endpoint_pin cells startpoint clock
     foreach cell $cells {
       lassign $cell inst_name pin_name
       if {[pin_slack $pin_name min] >= $hold_room} { swap [db_inst $inst_name] SL "setup at $endpoint_pin" }
@@ -291,15 +348,43 @@ puts [format "eco: setup WNS %.1f -> %.1f ps, hold WNS %.1f -> %.1f ps, slew vio
 timing_line eco
 report_timing_summary eco
 report_vt_mix eco
+foreach scene $scenes {
+  lassign [worst_slew $scene] pin slew
+  lassign [port_hold $scene] slack start end
+  puts [format "eco: %s corner, worst slew %.1f ps at %s, port-path hold WNS %.1f ps from %s to %s" $scene $slew $pin $slack $start $end]
+}
+
+# The stage fails on any pin over the slew or capacitance limit at any corner and on a hold miss.
+# A register or port path left under its hold margin is listed.
+set left_slew [slew_violators]
+set left_cap [cap_violators]
+set left_hold [find_timing_paths -path_delay min -scenes $scenes -group_path_count 100 -endpoint_path_count 1 \
+  -slack_max $port_margin -sort_by_slack]
+set short {}
+foreach entry [path_cells $left_hold] {
+  lassign $entry endpoint_pin cells startpoint clock
+  set target [expr {$startpoint in $input_names ? $hold_margin + [dict get $port_offset $clock] : $hold_margin}]
+  set slack [pin_slack $endpoint_pin min]
+  if {$slack < $target} { lappend short [format "%s from %s at %.1f ps (margin %.1f)" $endpoint_pin $startpoint $slack $target] }
+}
+foreach pin $left_slew { puts "eco: slew over $slew_limit ps at $pin" }
+foreach pin $left_cap { puts "eco: capacitance over its limit at $pin" }
+foreach line $short { puts "eco: hold under its margin at $line" }
+puts "eco: [llength $short] endpoints under their hold margin"
+if {[llength $left_slew] || [llength $left_cap] || [hold_wns] < 0} {
+  fail "[llength $left_slew] slew and [llength $left_cap] capacitance misses, hold WNS [format %.1f [hold_wns]] ps after the ECO"
+}
 write_db $build_dir/eco.odb
 
-# Scan shift mode on the edited database, in a session of its own
-set ::env(CHECK_MODE) shift
-exec openroad -exit -no_init -threads [expr {[thread_count]}] flow/eco_check.tcl > $build_dir/logs/eco_shift.log 2>@1
-set line [exec grep -a "^shift: " $build_dir/logs/eco_shift.log]
-puts $line
-if {![regexp {setup WNS (-?[0-9.]+) .* hold WNS (-?[0-9.]+) ps at fast, (-?[0-9.]+) ps at slow} $line -> setup fast slow] \
-    || $setup < 0 || $fast < 0 || $slow < 0} {
-  file delete $build_dir/eco.odb
-  fail "scan shift mode misses timing after the ECO"
+# Scan shift and scan capture modes on the edited database, each in a session of its own
+foreach mode {shift capture} {
+  set ::env(CHECK_MODE) $mode
+  exec openroad -exit -no_init -threads [expr {[thread_count]}] flow/eco_check.tcl > $build_dir/logs/eco_$mode.log 2>@1
+  set line [exec grep -a "^$mode: " $build_dir/logs/eco_$mode.log]
+  puts $line
+  if {![regexp {setup WNS (-?[0-9.]+) .* hold WNS (-?[0-9.]+) ps at fast, (-?[0-9.]+) ps at slow} $line -> setup fast slow] \
+      || $setup < 0 || $fast < 0 || $slow < 0} {
+    file delete $build_dir/eco.odb
+    fail "scan $mode mode misses timing after the ECO"
+  }
 }

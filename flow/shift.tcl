@@ -18,9 +18,12 @@ read_db $build_dir/cts.odb
 # Shift constraints against the built tree
 # The other stages time the functional mode only. Here the scan paths (Q to SI) and the reset pins,
 # which have an input delay in shift, get their hold repair before routing.
+# The wires are estimated before the constraints are read, since the port budgets' reference
+# register is chosen from the clock arrivals, as in sign-off.
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc constraints/shift.sdc
 estimate_parasitics -placement
 puts [format "shift: before repair, hold WNS %.1f ps, TNS %.1f ps at slow, %.1f ps, TNS %.1f ps at fast" \

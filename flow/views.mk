@@ -6,7 +6,7 @@ VIEW_THREADS := 4
 STA ?= sta
 VIEW_DB := $(BUILD)/6_final.odb
 VIEW_CORNERS := ss tt ff
-VIEW_MODES := func shift
+VIEW_MODES := func shift capture
 VIEW_FILES := $(addprefix $(VIEWS)/dfs_detector,.gds .lef .v _pg.v .spef $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
 export VIEW_THREADS
 
@@ -16,7 +16,7 @@ export VIEW_THREADS
 define view_session
 	@mkdir -p $(BUILD)/logs $(VIEWS)
 	@echo "== $(1) ($(REV))"
-	@$(3) $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 \
+	@$(3) $(PIN_ADDRESSES) $(OPENROAD) -exit -no_init -threads $(VIEW_THREADS) flow/$(2).tcl > $(BUILD)/logs/$(1).log 2>&1 \
 	  || (tail -n 30 $(BUILD)/logs/$(1).log; false)
 	@! grep -a -E '(STA|ORD|ODB)-[0-9]+\].*(not found|no valid objects)' $(BUILD)/logs/$(1).log \
 	  || (echo "$(1): a constraint or query matches nothing"; rm -f $@; false)

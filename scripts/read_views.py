@@ -80,13 +80,14 @@ if "liberty" in kinds:
                 [f"liberty {corner}"])
 
 # Netlists, SPEF and SDC
-# The SPEF and the functional constraints are read onto the netlist in one session, the shift
-# constraints in another, since OpenSTA cannot drop a mode once read.
+# The SPEF and the functional constraints are read onto the netlist in one session, the shift and
+# capture constraints in one each, since OpenSTA cannot drop a mode once read.
 if "netlist" in kinds:
     session("netlist", sta, {"VIEW": "netlist", "NETLIST": view(".v"), "SPEF": view(".spef"),
                              "SDC": view("_func.sdc")}, ["netlist", "spef", "sdc func"])
-    session("sdc_shift", sta, {"VIEW": "sdc", "MODE": "shift", "NETLIST": view(".v"), "SDC": view("_shift.sdc")},
-            ["sdc shift"])
+    for mode in ("shift", "capture"):
+        session(f"sdc_{mode}", sta, {"VIEW": "sdc", "MODE": mode, "NETLIST": view(".v"), "SDC": view(f"_{mode}.sdc")},
+                [f"sdc {mode}"])
     session("netlist_pg", openroad, {"VIEW": "pg_netlist", "NETLIST": view("_pg.v")}, ["netlist pg"])
 
 # Abstract as a macro master

@@ -21,6 +21,27 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# Scan capture, which the specification's limits do not name: the clocks, port budgets, drivers and
+# loads of scan shift (DFS detector specification, section Clocks, resets and modes), held here by the project
+
+[[timing.clock]]
+name = ["clk", "pclk"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
 # Macros: kit views, own behavioural models
 
 [[macro]]
@@ -74,8 +95,8 @@ reason = "each reset pin clears its two reset_sync instances, one in each clock 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in test_mode the pins bypass the reset synchronizers and drive the synchronous resets directly, and during shift the scan flops take SI instead"
+modes = ["shift", "capture"]
+reason = "in test_mode the pins bypass the reset synchronizers and drive the synchronous resets directly: during shift the scan flops take SI instead, and in capture the pins reach the reset logic as data, timed from clk at the quarter-period budget of constraints/capture.sdc"
 
 [[crossing]]
 scheme = "qualified"
