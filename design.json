@@ -103,7 +103,8 @@
     "config": "flow/settings.tcl",
     "sdc": [
       "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/shift.sdc",
+      "constraints/capture.sdc"
     ]
   },
   "goal": {
