@@ -230,7 +230,9 @@ uncertainty, belongs to the block.
      -
 
 In ``shift`` mode every port gets a quarter of the 10 ns period (2,500 ps)
-in both directions, and both reset pins are timed from ``clk``.
+in both directions, and both reset pins are timed from ``clk``. The
+``capture`` mode, the capture pulse between two shifts, has the same clocks
+and budgets (constraints/capture.sdc); see Scan.
 
 Delays are counted from the clock arrival at a register near the block's mean
 insertion delay, not from the clock pin. The neighbours' registers must
@@ -291,10 +293,20 @@ and R17 netlists saw no macro clock edge and no macro enable high while
 ``scan_en`` was 1.
 
 In test mode each reset synchronizer passes its pin straight to its output,
-so the ``shift`` constraints have no removal check from ``rst_n`` and
-``presetn`` at the synchronizers' clear pins. The reset pins must still be
-held high during shift, because a low pin clears the synchronizer flops and
-resets the logic through the bypass.
+so the ``shift`` and ``capture`` constraints have no removal check from
+``rst_n`` and ``presetn`` at the synchronizers' clear pins. The reset pins
+must still be held high during shift, because a low pin clears the
+synchronizer flops and resets the logic through the bypass.
+
+Scan capture is timed as a mode of its own, ``capture``: ``test_mode`` is 1
+and ``scan_en`` 0, both clocks run at 100 MHz from their own pins, and every
+port has the quarter-period budget of ``shift``. The functional paths then
+run at the tester clock, the SRAMs work as in functional use, and the reset
+pins reach the registers' synchronous reset logic through the bypass as data,
+with an input delay against ``clk``. The flow repairs hold in this mode after
+the shift stage and checks it again after the ECO stage, and sign-off times
+all three modes. A tester that drives the reset pins during capture keeps them
+within the same 2,500 ps budget as the other inputs.
 
 Supply and power
 ----------------
@@ -429,7 +441,7 @@ revision from its final database.
    * - SPEF
      - parasitics of the routed block
    * - SDC
-     - one file per mode, ``func`` and ``shift``
+     - one file per mode, ``func``, ``shift`` and ``capture``
 
 The Liberty models inherit the macros' typical-only view, so their timing
 through the SRAMs is an estimate at SS and FF. Each model is written from
@@ -438,7 +450,7 @@ would otherwise count the clock port's driver into every arc.
 
 Every view is read back by a tool that consumes it, and the target fails on
 a view that cannot be read: OpenSTA links the netlist and reads each
-Liberty model, the SPEF and both SDC files with it, OpenROAD reads the LEF,
+Liberty model, the SPEF and the three SDC files with it, OpenROAD reads the LEF,
 and KLayout opens the GDS. Both revisions' views were built and read back
 from the final databases of R16 and R17 (about 10 minutes each at four
 threads). The LEF has 351 signal pins, 24 ``VDD`` and 24 ``VSS`` pins on M9
