@@ -323,10 +323,14 @@ the stage where it arises.
        (``setarch -R``), in an environment of only the variables the flow
        reads, with the build folder named from the checkout's root. Three
        runs in one folder, and two from checkouts at paths of different
-       lengths, then wrote the same database byte for byte. Builds on
-       another machine or tool version may still differ, so the margins of
-       B1 and B2 are sized for the spread between R21 and R14 to R17.
-     - detailed placement runs in R22; stage logs of R23/R24 against R22
+       lengths, then wrote the same database byte for byte. The clock tree
+       stage's mirroring and a few incremental global routes still vary
+       between checkouts, and builds on another machine or tool version may
+       differ more, so the margins of B1 and B2 are sized for the spread
+       between R21 and R14 to R17.
+     - detailed placement runs (R21 record); a second checkout's build to
+       global route beside R23 (same bytes to detailed placement, same
+       global-route figures)
    * - B4
      - Scan capture (``test_mode`` 1, ``scan_en`` 0) was not timed: the
        functional paths run at the tester clock and the reset pins reach

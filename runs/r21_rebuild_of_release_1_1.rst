@@ -159,6 +159,18 @@ named from the checkout's root. Builds on another machine or another tool
 version can still differ, so the margins of B1 and B2 are sized for the
 spread that R21 showed against R14 to R17.
 
+With those stages (commit ``b1ea085``), a second checkout at a path of
+another length ran ``make REV=base grt`` beside release 1.2's build (R23).
+Synthesis to detailed placement wrote the same bytes as R23. The clock tree
+stage's databases differed in the orientation of three cells, which the
+shift stage's legalization set alike again: its database and the capture
+stage's were byte-identical to R23's. Global routing gave the same figures
+and placement (setup +13.1 ps, hold +8.8 ps at FF, 87,458 cells, worst slew
+239.5 / 222.0 / 218.6 ps), and its guides differ in 30 of their lines, a few
+nets routed on other tracks. So the clock tree's mirroring and the
+incremental global routes still vary between builds, at a scale that the
+global route's figures do not show.
+
 **Capture (B4).** Release 1.1's flow and sign-off timed ``func`` and
 ``shift`` only. A timing-only sign-off run (``--only timing,crossings,sdc``)
 with the new ``capture`` mode on R16's database passed: capture hold at FF
