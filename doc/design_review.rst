@@ -344,3 +344,14 @@ the stage where it arises.
        hold with the 10 ps margin, and the ECO stage checks it after its
        swaps.
      - runs R22 (capture stage) and R23/R24 (sign-off in three modes)
+   * - B5
+     - The first release 1.2 build (R23) stopped at the base revision's ECO
+       stage: ``u_core_regs.window[16]/D`` read 355 ps of slew at SS on its
+       extracted 95 um net from a ``NAND2x1`` (310.5 ps after an SLVT swap).
+       Nine window registers sit 91 to 98 um from their D-input gate, and the
+       global route's estimate read all of them under 240 ps.
+     - serious
+     - The clock tree stage's and the global route's electrical repairs cut
+       every wire at 60 um, whatever its estimated slew, so no gate drives a
+       long wire alone.
+     - run R24 (ECO stage on the base revision)

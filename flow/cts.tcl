@@ -88,9 +88,12 @@ report_timing_summary tree
 # Electrical repair
 # scan_en reaches 11,246 scan flops and clock gates from one input buffer. repair_design skips a net
 # held by case analysis, so scan_en is released for the repair and held at 0 again afterwards.
+# Wires are cut at max_wire um: the estimates before routing read a 92 um net from a NAND2x1 at
+# under 240 ps of slew, and the extracted route at 355 ps (R23), so no gate drives a long wire alone.
 set start [clock seconds]
+set max_wire 60
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length $max_wire
 
 # Scan-enable leaves
 # repair_design builds the scan_en tree for the slew limit at its wire estimate. In one build a
@@ -159,7 +162,7 @@ foreach leaf [tree_leaves scan_en] {
     incr se_buffers
   }
 }
-repair_design
+repair_design -max_wire_length $max_wire
 set se_after 0
 foreach leaf [tree_leaves scan_en] { set se_after [expr {max($se_after, [llength [lindex $leaf 1]])}] }
 puts "scan_en: $se_buffers leaf buffers, largest leaf $se_largest pins before, $se_after after"

@@ -44,8 +44,12 @@ set start [clock seconds]
 set_dont_use [get_lib_cells [lmap pattern $dont_use {string cat */ $pattern}]]
 # Margins leave room for the extracted wires, which sign-off times with. A 15% slew margin at SS
 # alone left 21 pins over 300 ps after extraction (R14) and 2 over 320 ps at FF in a rebuild (R21),
-# so the slew margin is 25% and the capacitance margin 20%, at every corner.
-repair_design -slew_margin 25 -cap_margin 20
+# so the slew margin is 25% and the capacitance margin 20%, at every corner. The estimate reads
+# long wires from small gates lowest: 91 to 98 um nets from NAND2x1 and NOR2x1 gates into the
+# window registers, under 240 ps here, came to 268 to 355 ps extracted (R23). So wires are cut at
+# 60 um, as in the clock tree stage, whatever their estimated slew.
+set max_wire 60
+repair_design -slew_margin 25 -cap_margin 20 -max_wire_length $max_wire
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_grt_design.rpt
@@ -132,7 +136,7 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "grt: electrical round $round, [llength $misses] misses[expr {[llength $misses] ? ": [join [lrange $misses 0 4] {, }]" : ""}]"
   if {![llength $misses]} break
   global_route -start_incremental
-  repair_design -slew_margin 25 -cap_margin 20
+  repair_design -slew_margin 25 -cap_margin 20 -max_wire_length $max_wire
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/congestion_grt_electrical.rpt
 }
