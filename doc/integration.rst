@@ -13,7 +13,11 @@ Figures carry the run that produced them (see *Runs*). R16 (base) and R17
 (short) are the signed-off revisions of release 1.1, built by one ``make
 signoff`` from a clean checkout. Their stages up to detailed routing are those
 of R14 and R15, and the ECO stage changed only the threshold voltage of some
-cells, so every placement, pin and wire is as it was there.
+cells, so every placement, pin and wire is as it was there. A rebuild of
+release 1.1 from an empty build folder failed the short revision's slew at FF
+(R21; see the *Releases* document), and release 1.2, built with the current
+flow, is not built yet. The pins, outline, clocks, port budgets and supply
+below do not change between the two releases; the timing figures will.
 
 Outline and revisions
 ---------------------
@@ -460,15 +464,17 @@ edge and its 18 pins.
 Open items
 ----------
 
-Both revisions are signed off (R16, R17). What an integrator should still
-know:
+Release 1.1 is signed off on one build (R16, R17), which a rebuild did not
+repeat (R21). What an integrator should still know:
 
 * Hold at FF: the ECO stage slows every register and SRAM endpoint of the
   block to at least 8 ps, so that a top that times the block flat keeps some
-  room. The ports are held to the port budgets only. The worst port path is
-  ``scan_in[6]`` into a scan input in the base revision, +2.7 ps against an
-  input delay of 0 ps at the reference register, so a top must not drive the
-  scan inputs earlier than that budget.
+  room. In release 1.1 the ports are held to the port budgets only: the worst
+  port path is ``scan_in[6]`` into a scan input in the base revision, +2.7 ps
+  against an input delay of 0 ps at the reference register, so a top must not
+  drive the scan inputs earlier than that budget. The current flow gives port
+  paths the registers' margin as well (design review B2; +17.2 ps at FF in the
+  base revision's ECO stage of R23).
 * With an assumed 50 um bump array and 16 um pads the block's own drop is
   2.77% (base, R18), close to the 3% limit, which the top level shares; see
   Supply and power.
@@ -476,5 +482,6 @@ know:
   typical-only views and are estimates.
 * The DRC deck ran on the windows that sign-off draws (two draws for each
   revision, R16, R17), not on the whole die.
-* Only the ``func`` and ``shift`` modes are constrained. Capture with
-  ``test_mode`` at 1 and ``scan_en`` at 0 has no mode of its own.
+* Release 1.1's databases were timed in ``func`` and ``shift`` by its flow;
+  sign-off's timing of R16 in the new ``capture`` mode passed (hold +2.7 ps
+  at FF, the same ``scan_in[6]`` path; R21 record).

@@ -1,5 +1,36 @@
+Releases
+========
+
+Release 1.1 does not rebuild
+----------------------------
+
+Release 1.1 (below) was signed off on one build. Built again by one ``make
+signoff`` from a clean checkout of ``a0a43a1`` (release 1.1's RTL,
+constraints and flow) with an empty build folder (run R21, 2 h 06 min), the
+base revision passed sign-off (29 checks, ``lock`` and ``record`` among them)
+and the short revision failed the ``electrical`` check: ``slew/func/FF`` and
+``slew/shift/FF``, two pins at 0.32 ns against the 0.32 ns limit
+(``u_merge.stream_bank[1].u_bank.bins_flat[86]/SE`` and ``bins_flat[81]/SE``),
+with every other check and every own check passing. Its hold at FF was +1.5 ps
+(base) and +5.2 ps (short), both on ``scan_in`` port paths, and its setup at
+SS +14.7 and +5.4 ps. Release 1.1 therefore should not be taken as a build
+that any rebuild signs off; the causes are in the design review (B1 to B4)
+and in runs/r21_rebuild_of_release_1_1.rst.
+
+Release 1.2, which is to replace it, is the flow of design review B1 to B5:
+slew and capacitance repaired at SS, TT and FF, port paths held to the
+registers' hold margin as sign-off times them, a ``capture`` mode, stages
+that run repeatably, and wires cut at 60 um. It is not built yet. Its first
+build from an empty folder (R23, commit ``b1ea085``) stopped at the base
+revision's ECO stage on a 95 um net at 310.5 ps of slew at SS, which led to
+the 60 um cut (B5, commit ``b62525b``). Release 1.2 is one ``make signoff
+SIGNOFF_ARGS=--record`` of the current flow from an empty build folder with
+SIGNOFF PASS for both revisions in ``func``, ``shift`` and ``capture``,
+followed by ``signoff run --release`` on both databases; neither has been run
+on that flow yet.
+
 Release 1.1
-===========
+-----------
 
 Release 1.1 of ``dfs_detector`` is the RTL, constraints and flow of commit
 ``ffc3451``, built in two revisions: ``base`` (die 261.522 x 131.760 um) and
@@ -13,7 +44,7 @@ records and the testbench (three checks for mutant survivors, run R20), and
 leave the RTL, constraints and flow as they were.
 
 How it was built
-----------------
+~~~~~~~~~~~~~~~~
 
 One ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
 ``ffc3451`` built both revisions, ran the sign-off command on each and every
@@ -26,7 +57,7 @@ holds its record. ``signoff run --release`` then judged the same two
 databases against that record.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +80,7 @@ final databases, each with its negative run. The hand-off views of both
 revisions were built from the same databases and all ten read back.
 
 Targets
--------
+~~~~~~~
 
 Every target of the specification is met in both revisions. The margins
 that are thin, and the figures that are estimates:

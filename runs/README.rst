@@ -196,6 +196,40 @@ placed standard cell area after routing is given in brackets.
      - 0 in 65 of 324 windows
      - 74,129
      - 9,710 (11,376)
+   * - R21 (r21_rebuild_of_release_1_1.rst)
+     - ``make signoff`` of ``a0a43a1`` (release 1.1) from an empty build
+       folder; both revisions (figures: base / short)
+     - GDS, whole sign-off run (base PASS, short FAIL: slew at FF)
+     - +14.7 / +5.4
+     - 0
+     - +1.5 / +5.2 (FF, scan input ports)
+     - not read
+     - 0
+     - 74,129
+     - 9,710
+   * - R22 (r21_rebuild_of_release_1_1.rst)
+     - ``e9a3627``'s clock tree to global route on R14's and R15's placed
+       databases (figures: base / short)
+     - global route
+     - +14.8 / +20.4
+     - 0
+     - +8.4 / +5.8 (FF)
+     - 0
+     - not run
+     - 74,129
+     - 9,710
+   * - R23 (r23_release_1_2_attempt.rst)
+     - ``make signoff SIGNOFF_ARGS=--record`` of ``b1ea085`` from an empty
+       build folder; base
+     - ECO stage failed (310.5 ps slew at SS on a 95 um net); short
+       stopped in detailed routing
+     - +12.4 (ECO stage)
+     - 0
+     - +8.0 (FF, ECO stage; ports +17.2)
+     - 0 (detailed route: 0 violations)
+     - not run
+     - 74,129
+     - 9,710
 
 R6 (r06_clock_tree_global_route.rst) took R4's base revision through the
 clock tree and global routing: setup WNS -19.4 ps and TNS -515.8 ps at SS,

@@ -20,7 +20,20 @@ north strip of the base die to the north neighbour.
 
 ## Targets and results
 
-Both revisions are signed off. R16 (base) and R17 (short) are one `make
+The table gives release 1.1, the last build that sign-off passed for both
+revisions. That build does not repeat: a `make signoff` of release 1.1 from
+an empty build folder (R21) passed the base revision and failed the short one
+on two scan-enable pins at 320 ps of slew at FF. The flow has changed since
+(design review B1 to B5, commits `e9a3627` to `b62525b`): slew and capacitance
+are repaired at SS, TT and FF, port paths keep the registers' hold margin as
+sign-off times them, a `capture` mode is timed, and the stages run
+repeatably. Release 1.2 is not built yet: its first build from an empty
+folder (R23, commit `b1ea085`) stopped at the base revision's ECO stage on
+long wires that the global route's estimate had read 30 to 50% low, and the
+flow now cuts every wire at 60 um (R24). The figures below are therefore
+those of commit `ffc3451`'s flow, not of the current one; see Status.
+
+R16 (base) and R17 (short) are one `make
 signoff SIGNOFF_ARGS=--record` from a clean checkout of commit `ffc3451`,
 which ran the sign-off command on each revision (both SIGNOFF PASS, 28
 checks with the locked limits compared) and every own check (all pass) in 67
@@ -73,26 +86,42 @@ since is in the SRAM wrappers, which hold every macro idle while `scan_en` is
 
 Closed: the specification, reference model and RTL of every unit; the
 self-checking testbench (all runs pass on the RTL and on both netlists); the
-`OPEN_TRACKS` builds at 24 and 32 slots; constraints for the `func` and
-`shift` modes; both revisions from a clean checkout to signed-off GDS in one
-`make signoff` (R14, R15 from an empty build folder; R16, R17 with the ECO
-stage's hold margin), with every own check passing; the closure fixes of
-the routed review in the stages where the faults arise (design review L1 to
-L9); the hand-off views of both revisions and their read-back; the pin
-comparison of both final databases and both LEF views; coverage and mutants
-at their bars.
+`OPEN_TRACKS` builds at 24 and 32 slots; constraints for the `func`, `shift`
+and `capture` modes; release 1.1, both revisions from a clean checkout to
+signed-off GDS in one `make signoff` (R14, R15 from an empty build folder;
+R16, R17 with the ECO stage's hold margin), with every own check passing; the
+closure fixes of the routed review in the stages where the faults arise
+(design review L1 to L9); the hand-off views of release 1.1 and their
+read-back; the pin comparison of both final databases and both LEF views;
+coverage and mutants at their bars. The fixes for a rebuild's failure are in
+their stages (design review B1 to B5): the scan-enable tree's leaves have at
+most 16 pins, global routing and the ECO stage repair and check slew and
+capacitance at SS, TT and FF and the ECO stage fails on any pin over 300 ps,
+port paths get 20 ps of hold at global route and the registers' 8 ps in the
+ECO stage with sign-off's reference register, a `capture` stage repairs hold
+in scan capture, wires are cut at 60 um, and the OpenROAD stages run with
+address randomization off in a fixed environment (two checkouts wrote the
+same databases through detailed placement).
 
 Open, or weak:
 
-- Hold at FF is at least 8 ps on every register and SRAM endpoint (R16,
-  R17), but the ports are held to their budgets only: the base revision's
-  `scan_in[6]` path is +2.7 ps. The flow and sign-off each pick the
-  reference register of a port's input delay, and their figures for port
-  paths into scan inputs differ by a few ps either way (base `scan_in[6]`
-  over 8 ps in the flow and +2.7 ps in sign-off, short `scan_in[5]` +2.9 and
-  +6.6 ps), so the ECO stage's margin does not reach the ports.
-- R16 and R17 reused R14 and R15's stages up to detailed routing, whose
-  inputs did not change; the last run from an empty build folder is R14/R15.
+- Release 1.2 is not built. Release 1.1 does not rebuild: R21, a `make
+  signoff` of it from an empty build folder, failed the short revision on two
+  scan-enable pins at 320 ps of slew at FF. The current flow has not yet run
+  from an empty build folder to sign-off; its first attempt (R23, commit
+  `b1ea085`) stopped at the base revision's ECO stage (310.5 ps at SS on a
+  95 um net), and the 60 um wire cut that followed is judged on one
+  development build (R24). Release 1.2 needs one `make signoff
+  SIGNOFF_ARGS=--record` from an empty build folder (about 4 h 30 min on
+  this machine: detailed routing takes 73 to 81 min a revision and the two
+  take turns) and `signoff run --release` on both databases.
+- The README's table and runs/signoff.csv are release 1.1's (R16, R17). No
+  sign-off run has timed the `capture` mode on a database of the current
+  flow; on R16's database it passed (R21 record).
+- Builds still differ slightly between checkouts: the clock tree stage's
+  mirroring and a few incremental global routes (30 guide lines) varied
+  between two checkouts of `b1ea085`, with the same global-route figures;
+  another machine or tool version may differ more.
 - Detailed routing did not repeat R10 on the same global route (-5.7 against
   +1.9 ps routed setup); the ECO stage absorbs the difference.
 - The DRC deck samples windows of the die (76 of 378 for the base revision,
@@ -104,8 +133,6 @@ Open, or weak:
   50 um bump array of 16 um pads instead of the block pins, the block's own
   drop is 2.77% (base, R18), close to the 3% that the top level shares; see
   doc/integration.rst.
-- Capture with `test_mode` at 1 and `scan_en` at 0 has no timing mode of its
-  own.
 - Mutant survivors: the draw catches 26 of 30 and 18 of 20 control mutants
   (R20). Three new checks catch the dropped counter's saturation held open,
   a bank's frame end held at 1 and an inverted vote age test. The six left
@@ -130,7 +157,7 @@ Required tools, all on the project's machine image: the sign-off command
 `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with
 `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, Python 3 with NumPy,
 KLayout's Python module for the layout picture and the GDS read-back, and
-`flock` (util-linux). The ASAP7 platform is read where it is installed
+`flock` and `setarch` (util-linux). The ASAP7 platform is read where it is installed
 (`$FLOW_HOME/platforms/asap7`).
 
 The test command, which `.ci/run` runs:
@@ -149,9 +176,11 @@ The whole sign-off, outside CI:
     make signoff
 
 It builds both revisions to GDS side by side (synthesis, floorplan, grid,
-scan, placement, stitching, clock tree, shift-mode hold repair, global and
-detailed routing, the ECO stage of threshold-voltage swaps, the final
-database and GDS). As soon as a revision's GDS is there it runs that
+scan, placement, stitching, clock tree, shift-mode and capture-mode hold
+repair, global and detailed routing, the ECO stage of threshold-voltage
+swaps, the final database and GDS). Each OpenROAD stage runs under `setarch
+-R` (address randomization off) in an environment of only the variables the
+flow reads, so that a rebuild repeats it. As soon as a revision's GDS is there it runs that
 revision's own checks and `signoff run signoff/dfs_detector.toml -D rev=REV`,
 and at the end the checks that compare the two revisions or need no layout
 (`make own-checks` runs all of them on their own). Detailed routing peaks at
@@ -164,7 +193,7 @@ SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 Hand-off views: `make REV=base views` and `make REV=short views` (or `make
 views-all`) write GDS, an abstract LEF, Liberty models at SS, TT and FF in the
 functional mode, the netlist with and without supply pins, SPEF and the SDC
-of each mode into build/REV/views/ and read each back with the tool that
+of each mode (`func`, `shift`, `capture`) into build/REV/views/ and read each back with the tool that
 consumes it. `make check-revisions-lef` compares the two LEFs' pins.
 
 Other targets: `make REV=short dpl` places the short revision,
@@ -186,7 +215,7 @@ model/gen_cases.py` regenerates the testbench cases. Each own check has a
 | `tb/` | the testbench and the SRAM macros' behavioural models |
 | `model/` | the bit-accurate reference model and the case generator |
 | `tests/` | generated cases, the `OPEN_TRACKS` builds, the scan shift and four-state benches |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func`, `shift` and `capture` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the views |
 | `scripts/` | own checks, the pin table and the table generator |
 | `signoff/` | sign-off configuration, locked limits and pending items |
