@@ -230,6 +230,17 @@ placed standard cell area after routing is given in brackets.
      - not run
      - 74,129
      - 9,710
+   * - R24 (r24_wire_cut.rst)
+     - ``b62525b``, wires cut at 60 um; base to the ECO stage (short to
+       global route: +13.0, hold +3.1)
+     - ECO stage passed (worst slew 254.7 ps at SS), final database
+     - +16.3 (ECO stage)
+     - 0
+     - +8.1 (FF, ECO stage; ports +13.0)
+     - 0 (detailed route: 0 violations)
+     - not run
+     - 74,129
+     - 9,710
 
 R6 (r06_clock_tree_global_route.rst) took R4's base revision through the
 clock tree and global routing: setup WNS -19.4 ps and TNS -515.8 ps at SS,

@@ -111,7 +111,10 @@ Open, or weak:
   from an empty build folder to sign-off; its first attempt (R23, commit
   `b1ea085`) stopped at the base revision's ECO stage (310.5 ps at SS on a
   95 um net), and the 60 um wire cut that followed is judged on one
-  development build (R24). Release 1.2 needs one `make signoff
+  development build (R24: the base revision's ECO stage passed with no
+  extracted pin over 300 ps, worst slew 254.7 / 170.6 / 127.3 ps at SS / TT /
+  FF, setup +16.3 ps, hold +8.1 ps and port paths +13.0 ps at FF, `shift`
+  and `capture` met; no sign-off run). Release 1.2 needs one `make signoff
   SIGNOFF_ARGS=--record` from an empty build folder (about 4 h 30 min on
   this machine: detailed routing takes 73 to 81 min a revision and the two
   take turns) and `signoff run --release` on both databases.
