@@ -233,7 +233,8 @@ placed standard cell area after routing is given in brackets.
    * - R24 (r24_wire_cut.rst)
      - ``b62525b``, wires cut at 60 um; base to the ECO stage (short to
        global route: +13.0, hold +3.1)
-     - ECO stage passed (worst slew 254.7 ps at SS), final database
+     - final database; sign-off's parasitics, electrical, slack and corners
+       checks only (PASS, the rest not run)
      - +16.3 (ECO stage)
      - 0
      - +8.1 (FF, ECO stage; ports +13.0)

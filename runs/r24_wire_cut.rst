@@ -61,8 +61,36 @@ The ECO stage's own lines::
     shift: setup WNS 849.8 ps at slow, hold WNS 8.1 ps at fast, 29.4 ps at slow, 15.8 ps at typical
     capture: setup WNS 849.8 ps at slow, hold WNS 8.1 ps at fast, 29.4 ps at slow, 15.8 ps at typical
 
+A timing-only sign-off run on the final database (``signoff run --only
+parasitics,electrical,slack,corners``, SIGNOFF PARTIAL: those four checks
+passed, the rest not run) read the same slews, and its worst paths by mode
+and corner (``scripts/slack_table.py``)::
+
+    mode     corner  setup_ps  hold_register_ps  hold_port_ps  slew_ps
+    capture  SS         849.8              29.4          37.1    254.7
+    capture  TT         899.3              15.8          21.3    170.6
+    capture  FF         925.3               8.1          12.4    127.3
+    func     SS          16.3              29.4          37.1    254.7
+    func     TT         183.3              15.8          21.3    170.6
+    func     FF         236.9               8.1          12.4    127.3
+    shift    SS         849.8              29.4          37.1    254.7
+    shift    TT         899.3              15.8          21.3    170.6
+    shift    FF         925.3               8.1          12.4    127.3
+
+The worst port path at FF is ``scan_in[5]`` into
+``u_merge.stream_bank[1].u_bank.slot[12].current_high[0]/SI`` at +12.4 ps,
+0.6 ps under the ECO stage's figure for it; the worst slew pin is
+``_126895_/B`` at every corner. Clocks, constraints, crossings, layout,
+power, DRC and the function checks were not run on this database.
+
 The cut removed every extracted pin over 300 ps before any swap, and left
 45 ps between the worst extracted slew and the ECO's limit at SS, where R23
 had none. The wire buffers cost about 730 cells and did not cost setup: the
 clock tree stage, global route and routed setup all came out 2 to 4 ps
-better than R23's. This is one build of one revision; it is no sign-off run.
+better than R23's. This is one build of one revision, with a partial sign-off run only.
+
+.. image:: img/r24_routed_base.png
+   :alt: R24's routed base revision
+
+R24's final base database (written by flow/layout_image.py in the final
+stage): macros orange, channel blockages pink, flops blue, other cells grey.

@@ -114,7 +114,8 @@ Open, or weak:
   development build (R24: the base revision's ECO stage passed with no
   extracted pin over 300 ps, worst slew 254.7 / 170.6 / 127.3 ps at SS / TT /
   FF, setup +16.3 ps, hold +8.1 ps and port paths +13.0 ps at FF, `shift`
-  and `capture` met; no sign-off run). Release 1.2 needs one `make signoff
+  and `capture` met; sign-off's timing and electrical checks alone passed
+  on its final database in all three modes, port paths +12.4 ps at FF). Release 1.2 needs one `make signoff
   SIGNOFF_ARGS=--record` from an empty build folder (about 4 h 30 min on
   this machine: detailed routing takes 73 to 81 min a revision and the two
   take turns) and `signoff run --release` on both databases.
