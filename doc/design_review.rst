@@ -293,8 +293,9 @@ the stage where it arises.
        or over its capacitance limit at any corner. The ECO
        stage reads all three corners and fails on any pin over 300 ps or
        over its capacitance limit at any of them.
-     - runs R22 (global route) and R23/R24 (electrical in sign-off, ECO
-       stage log)
+     - runs R22 (global route), R23 and R24 (ECO stage logs), R24
+       (electrical in a timing-only sign-off run); the release build is
+       still to run
    * - B2
      - The worst hold path at FF in both revisions is a ``scan_in`` port into
        the first flop of its chain, +1.5 ps (base) and +5.2 ps (short), while
@@ -310,7 +311,8 @@ the stage where it arises.
        where setup has 100 ps of room. The ECO stage finds sign-off's
        reference register at each corner and adds the difference to the
        port paths' 8 ps margin.
-     - runs R22 and R23/R24 (slack in sign-off, ECO stage log)
+     - runs R22, R23 and R24 (ECO stage logs), R24 (slack in a timing-only
+       sign-off run, ports +12.4 ps at FF)
    * - B3
      - The rebuild departs from R14 at detailed placement: the same
        stitched database gave 29,989 mirrored cells in R14 and 29,992 in a
@@ -343,7 +345,9 @@ the stage where it arises.
        configuration. A capture stage after the shift stage repairs its
        hold with the 10 ps margin, and the ECO stage checks it after its
        swaps.
-     - runs R22 (capture stage) and R23/R24 (sign-off in three modes)
+     - runs R22 (capture stage), R24 (ECO stage; slack in a timing-only
+       sign-off run in all three modes); crossings with the new entry on
+       R16's database (R21 record)
    * - B5
      - The first release 1.2 build (R23) stopped at the base revision's ECO
        stage: ``u_core_regs.window[16]/D`` read 355 ps of slew at SS on its
