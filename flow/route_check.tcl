@@ -64,7 +64,21 @@ if {$step eq "check"} {
 if {$step eq "repair"} {
   load_routed drt
   set block [ord::get_db_block]
-  foreach name $::env(ROUTE_CHECK_NETS) {
+  set names $::env(ROUTE_CHECK_NETS)
+  # Pins that an earlier attempt found without an access point (DRT-1231): their nets are routed
+  # again as well
+  foreach pin $::env(ROUTE_CHECK_PINS) {
+    if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name term_name]} { fail "pin $pin not understood" }
+    # The router's message escapes the brackets of the name; the database may hold either form
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+    if {$inst eq "NULL"} { set inst [$block findInst $inst_name] }
+    if {$inst eq "NULL"} { fail "instance $inst_name of pin $pin is not in the database" }
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { fail "pin $pin has no net" }
+    set name [[$iterm getNet] getName]
+    if {[lsearch -exact $names $name] < 0} { lappend names $name }
+  }
+  foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} { fail "marker net $name is not in the database" }
     if {[$net getSigType] in {POWER GROUND}} { fail "marker on supply net $name: the grid is not rerouted here" }
@@ -75,22 +89,12 @@ if {$step eq "repair"} {
   set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
   set start [clock seconds]
   detailed_route -output_drc $report_dir/drc_route_check.rpt -droute_end_iter 64 -verbose 1
-  puts "route_check: [llength $::env(ROUTE_CHECK_NETS)] nets rerouted in [expr {[clock seconds] - $start}] s"
+  puts "route_check: [llength $names] nets rerouted in [expr {[clock seconds] - $start}] s"
   write_db $build_dir/route_check_repaired.odb
   exit 0
 }
 
 # Main session
-proc run_step {step log extra} {
-  global build_dir threads
-  set ::env(ROUTE_CHECK_STEP) $step
-  foreach {key value} $extra { set ::env($key) $value }
-  if {[catch {exec openroad -exit -no_init -threads $threads flow/route_check.tcl > $build_dir/logs/$log.log 2>@1} message]} {
-    fail "the $step session failed ($message), see $build_dir/logs/$log.log"
-  }
-  unset ::env(ROUTE_CHECK_STEP)
-}
-
 # Markers of one checker report, each as {rule nets box layer}; an unread report fails
 proc read_markers {report} {
   set markers {}
@@ -182,8 +186,28 @@ foreach marker $before {
   if {!$named} { fail "a marker names no net: $marker" }
 }
 puts "route_check: rerouting [llength $nets] nets: [join $nets { }]"
-run_step repair route_check_repair [list ROUTE_CHECK_NETS $nets]
-if {![file exists $build_dir/route_check_repaired.odb]} { fail "the repair wrote no database" }
+# The router, started again on a routed database, can stop on a pin without an access point
+# (DRT-1231) on a net that no marker names. Each such pin's net loses its wires too, and the repair
+# starts again, at most six times.
+set pins {}
+for {set attempt 1} {1} {incr attempt} {
+  set log route_check_repair_$attempt
+  set ::env(ROUTE_CHECK_STEP) repair
+  set ::env(ROUTE_CHECK_NETS) $nets
+  set ::env(ROUTE_CHECK_PINS) $pins
+  set failed [catch {exec openroad -exit -no_init -threads $threads flow/route_check.tcl > $build_dir/logs/$log.log 2>@1}]
+  if {!$failed && [file exists $build_dir/route_check_repaired.odb]} { break }
+  set fh [open $build_dir/logs/$log.log r]
+  set text [read $fh]
+  close $fh
+  if {![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    fail "the repair session failed, see $build_dir/logs/$log.log"
+  }
+  if {[lsearch -exact $pins $pin] >= 0} { fail "pin $pin still without an access point, see $build_dir/logs/$log.log" }
+  if {$attempt >= 6} { fail "the repair stopped on DRT-1231 six times, see $build_dir/logs/$log.log" }
+  puts "route_check: attempt $attempt stopped on $pin without an access point; its net is routed again too"
+  lappend pins $pin
+}
 set after [check route_check_repaired repaired]
 if {[llength $after] > 0} { fail "[llength $after] markers after rerouting" }
 file rename $build_dir/route_check_repaired.odb $build_dir/route_check.odb
