@@ -294,8 +294,9 @@ the stage where it arises.
        stage reads all three corners and fails on any pin over 300 ps or
        over its capacitance limit at any of them.
      - runs R22 (global route), R23 and R24 (ECO stage logs), R24
-       (electrical in a timing-only sign-off run); the release build is
-       still to run
+       (electrical in a timing-only sign-off run), R25 and R26 (whole
+       sign-off runs from an empty build folder: ``electrical`` passes in
+       both, worst slew 255.3 ps)
    * - B2
      - The worst hold path at FF in both revisions is a ``scan_in`` port into
        the first flop of its chain, +1.5 ps (base) and +5.2 ps (short), while
@@ -312,7 +313,8 @@ the stage where it arises.
        reference register at each corner and adds the difference to the
        port paths' 8 ps margin.
      - runs R22, R23 and R24 (ECO stage logs), R24 (slack in a timing-only
-       sign-off run, ports +12.4 ps at FF)
+       sign-off run, ports +12.4 ps at FF), R25 and R26 (whole sign-off
+       runs: port paths +12.9 and +14.0 ps at FF)
    * - B3
      - The rebuild departs from R14 at detailed placement: the same
        stitched database gave 29,989 mirrored cells in R14 and 29,992 in a
@@ -347,7 +349,8 @@ the stage where it arises.
        swaps.
      - runs R22 (capture stage), R24 (ECO stage; slack in a timing-only
        sign-off run in all three modes); crossings with the new entry on
-       R16's database (R21 record)
+       R16's database (R21 record); R25 and R26 (whole sign-off runs,
+       ``capture`` timed in ``slack``, ``corners`` and ``crossings``)
    * - B5
      - The first release 1.2 build (R23) stopped at the base revision's ECO
        stage: ``u_core_regs.window[16]/D`` read 355 ps of slew at SS on its
@@ -358,4 +361,25 @@ the stage where it arises.
      - The clock tree stage's and the global route's electrical repairs cut
        every wire at 60 um, whatever its estimated slew, so no gate drives a
        long wire alone.
-     - run R24 (ECO stage on the base revision)
+     - runs R24 (ECO stage on the base revision), R25 and R26 (0 extracted
+       pins over 300 ps in both revisions' ECO stages)
+   * - B6
+     - The release 1.2 build from an empty folder (R25) failed the base
+       revision's ``routing`` and ``drc`` checks on one fault: M3 corner
+       spacing between ``_014495_`` and ``se_leaf_net_7332289`` at (219.45,
+       71.22) um. Detailed routing ended with ``Number of violations = 0``;
+       the router's checker (``drt::check_drc``) finds the fault in drt.odb
+       as written. The flow checks the routed database only by the router's
+       own count.
+     - serious
+     - Open. A stage between detailed routing and the ECO that runs the
+       router's checker on the routed database, routes the nets named by
+       its markers again and checks again. flow/route_check.tcl does this
+       and is not in the flow: the whole-die check grew past 39 GB, so it
+       checks three strips under two gcell grids; on R26's database, which
+       sign-off passed, it confirmed ten markers that sign-off does not
+       report, all on M3 at x = 163.98 to 164.02 um, and the router's
+       repair on the routed database stopped on DRT-1231 at scan-enable
+       pins, after 3 and 14 minutes (R27).
+     - none yet; R27 (tries of flow/route_check.tcl on R25's and R26's
+       databases)

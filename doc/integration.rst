@@ -15,9 +15,14 @@ signoff`` from a clean checkout. Their stages up to detailed routing are those
 of R14 and R15, and the ECO stage changed only the threshold voltage of some
 cells, so every placement, pin and wire is as it was there. A rebuild of
 release 1.1 from an empty build folder failed the short revision's slew at FF
-(R21; see the *Releases* document), and release 1.2, built with the current
-flow, is not built yet. The pins, outline, clocks, port budgets and supply
-below do not change between the two releases; the timing figures will.
+(R21; see the *Releases* document). Release 1.2, the current flow, was built
+once from an empty build folder (R25 base, R26 short): the short revision
+passed sign-off and the base revision failed on one routing fault, so it is
+not signed off, and the figures below stay release 1.1's. The pins, outline,
+clocks, port budgets and supply below do not change between the two
+releases; the timing figures do: in R25 and R26, setup at SS +16.3 and
++10.9 ps, hold at FF +8.0 ps at every register and SRAM endpoint, port paths
++12.9 and +14.0 ps, and worst slew 255.3 ps at any corner.
 
 Outline and revisions
 ---------------------

@@ -20,14 +20,44 @@ and in runs/r21_rebuild_of_release_1_1.rst.
 Release 1.2, which is to replace it, is the flow of design review B1 to B5:
 slew and capacitance repaired at SS, TT and FF, port paths held to the
 registers' hold margin as sign-off times them, a ``capture`` mode, stages
-that run repeatably, and wires cut at 60 um. It is not built yet. Its first
-build from an empty folder (R23, commit ``b1ea085``) stopped at the base
-revision's ECO stage on a 95 um net at 310.5 ps of slew at SS, which led to
-the 60 um cut (B5, commit ``b62525b``). Release 1.2 is one ``make signoff
-SIGNOFF_ARGS=--record`` of the current flow from an empty build folder with
-SIGNOFF PASS for both revisions in ``func``, ``shift`` and ``capture``,
-followed by ``signoff run --release`` on both databases; neither has been run
-on that flow yet.
+that run repeatably, and wires cut at 60 um. Its first build from an empty
+folder (R23, commit ``b1ea085``) stopped at the base revision's ECO stage on
+a 95 um net at 310.5 ps of slew at SS, which led to the 60 um cut (B5,
+commit ``b62525b``).
+
+Release 1.2 is not signed off
+-----------------------------
+
+One ``make signoff SIGNOFF_ARGS=--record`` of commit ``7d88b26`` from a
+clean checkout with an empty build folder (runs R25 and R26, 3 h 37 min)
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``make signoff``
+     - ``signoff run --release``
+   * - ``base``
+     - R25: SIGNOFF FAIL, 26 checks pass; ``routing`` and ``drc`` fail on
+       one M3 corner-spacing fault between two nets
+     - not run
+   * - ``short``
+     - R26: SIGNOFF PASS, 28 checks pass (``lock`` among them)
+     - not run
+
+Every own check passed in the same run. The fixes of B1 to B5 held: worst
+slew 255.3 ps at any corner, port paths +12.9 and +14.0 ps of hold at FF,
+every register and SRAM endpoint +8.0 ps, setup +16.3 and +10.9 ps at SS,
+and ``shift`` and ``capture`` met. The one fault is in the routed database
+as the router wrote it, although the router's count at the end of detailed
+routing was 0 (design review B6). The flow has no stage yet that checks the
+routed database with the router's checker and repairs what it finds; a
+script for it (flow/route_check.tcl) is written and is not in the flow
+(run R27). Release 1.2 needs that stage, a build of both revisions with it,
+SIGNOFF PASS for both, and ``signoff run --release`` on both databases.
+runs/signoff.csv holds R25's and R26's figures. The record is
+runs/r25_release_1_2_build.rst.
 
 Release 1.1
 -----------

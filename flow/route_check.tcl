@@ -1,9 +1,22 @@
 # Routed design rule check of the whole die, and repair of what it finds
 #
+# NOT PART OF THE FLOW YET: no make target runs this script, and the ECO stage reads drt.odb. It is
+# kept for the open fault of design review B6 and runs by hand on a build folder, under the router's
+# lock and with nothing else large beside it:
+#
+#     flock build/.drt.lock env BUILD_DIR=build/base THREADS=12 openroad -exit -no_init flow/route_check.tcl
+#
+# It writes route_check.odb and its reports and logs in that folder. Its tries so far are run R27
+# in the run records: on the short revision, whose database sign-off passed, it confirmed ten
+# markers on M3 at x = 163.98 to 164.02 um, which sign-off's routing check does not report, and the
+# router's repair on the routed database ran about 14 minutes per attempt and stopped on DRT-1231
+# at scan-enable pins. Both must be understood before the stage goes between detailed routing and
+# the ECO.
+#
 # The router's own count at the end of detailed routing can miss a fault that its checker finds on
 # the written database: one build ended with "Number of violations = 0" and a corner-spacing fault
 # on M3 between two nets, which sign-off's routing check and the layout deck both reported. This
-# stage runs the router's checker (drt::check_drc) on the routed database, routes each net that a
+# script runs the router's checker (drt::check_drc) on the routed database, routes each net that a
 # marker names again within its global-route guides, and checks once more. It fails when a marker
 # is left, or when a marker names no net.
 #

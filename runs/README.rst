@@ -242,6 +242,38 @@ placed standard cell area after routing is given in brackets.
      - not run
      - 74,129
      - 9,710
+   * - R25 (r25_release_1_2_build.rst)
+     - ``7d88b26``, release 1.2 flow (B1 to B5); base, empty build folder
+     - whole sign-off: FAIL, ``routing`` and ``drc`` on one M3
+       corner-spacing fault that the router's count missed
+     - +16.3
+     - 0
+     - +8.0 (ports +12.9)
+     - 0
+     - 1 (M3.S.6; 1 router-rule marker)
+     - 74,129
+     - 9,710 (11,597)
+   * - R26 (r25_release_1_2_build.rst)
+     - as R25; short
+     - whole sign-off: PASS, 28 checks
+     - +10.9
+     - 0
+     - +8.0 (ports +14.0)
+     - 0
+     - 0
+     - 74,129
+     - 9,710 (11,619)
+   * - R27 (r25_release_1_2_build.rst)
+     - flow/route_check.tcl (not in the flow) on R25's and R26's drt.odb
+     - routed check and repair; no sign-off run
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - checker: 12 (base) and 10 (short) markers confirmed; repair
+       stopped on DRT-1231
+     - 74,129
+     - 9,710
 
 R6 (r06_clock_tree_global_route.rst) took R4's base revision through the
 clock tree and global routing: setup WNS -19.4 ps and TNS -515.8 ps at SS,
@@ -263,5 +295,6 @@ landed, and the coverage and mutant figures from ``signoff run --only
 lock,design,bench,coverage,mutants`` on the same RTL.
 
 runs/signoff.csv is written by ``signoff run signoff/dfs_detector.toml -D
-rev=REV --record`` and holds the main figures of R16 and R17, against which
-later whole runs, the ``--release`` runs among them, are compared.
+rev=REV --record`` and holds the main figures of R25 and R26 (R25's
+revision failed sign-off), against which later whole runs, the ``--release``
+runs among them, are compared.

@@ -10,9 +10,9 @@ pulse-log readout are over APB. It is one flat block in ASAP7 at 1.0 GHz, with
 15 SRAM macros, built in two revisions (`base` and `short`) from the same RTL,
 constraints and limits.
 
-| Base revision (R16) | Short revision (R17) |
+| Base revision (R25) | Short revision (R26) |
 |---|---|
-| ![Routed base revision](runs/img/routed_base.png) | ![Routed short revision](runs/img/routed_short.png) |
+| ![Routed base revision](runs/img/r25_routed_base.png) | ![Routed short revision](runs/img/r26_routed_short.png) |
 
 The pictures are the routed revisions: macros orange, channel blockages pink,
 flops blue, other cells and fillers grey. The short revision gives up the
@@ -20,60 +20,46 @@ north strip of the base die to the north neighbour.
 
 ## Targets and results
 
-The table gives release 1.1, the last build that sign-off passed for both
-revisions. That build does not repeat: a `make signoff` of release 1.1 from
-an empty build folder (R21) passed the base revision and failed the short one
-on two scan-enable pins at 320 ps of slew at FF. The flow has changed since
-(design review B1 to B5, commits `e9a3627` to `b62525b`): slew and capacitance
-are repaired at SS, TT and FF, port paths keep the registers' hold margin as
-sign-off times them, a `capture` mode is timed, and the stages run
-repeatably. Release 1.2 is not built yet: its first build from an empty
-folder (R23, commit `b1ea085`) stopped at the base revision's ECO stage on
-long wires that the global route's estimate had read 30 to 50% low, and the
-flow now cuts every wire at 60 um (R24). The figures below are therefore
-those of commit `ffc3451`'s flow, not of the current one; see Status.
+The table gives R25 (base) and R26 (short): one `make signoff
+SIGNOFF_ARGS=--record` of the current RTL, constraints and flow (commit
+`7d88b26`; later commits change documents and run records only, and add
+flow/route_check.tcl, which no make target runs) from a clean checkout with
+an empty build folder, in 3 h 37 min. The short revision is SIGNOFF PASS.
+The base revision is SIGNOFF FAIL on one fault: an M3 corner-spacing fault
+between two nets, which the router's own count at the end of detailed
+routing missed (`routing` and `drc` each report it once; design review B6).
+Every other check passed, and every own check passed. So release 1.2 is not
+signed off: see Status. Release 1.1 (R16, R17, commit `ffc3451`) was
+signed off on both revisions on one build, which does not repeat (R21,
+doc/release.rst). The record of this build is
+[runs/r25_release_1_2_build.rst](runs/r25_release_1_2_build.rst); the
+mutant figures are those of the same sign-off runs.
 
-R16 (base) and R17 (short) are one `make
-signoff SIGNOFF_ARGS=--record` from a clean checkout of commit `ffc3451`,
-which ran the sign-off command on each revision (both SIGNOFF PASS, 28
-checks with the locked limits compared) and every own check (all pass) in 67
-min. Its build folder was kept from R14 and R15 (commit `9233d1f`, 3 h 57
-min from an empty folder): synthesis to detailed routing had the same
-inputs, so their content stamps matched and only the ECO stage onward was
-rebuilt. The `--release` runs on the same databases are SIGNOFF PASS for
-both revisions, 29 checks each, with the locked limits and the record
-compared. Release 1.1 is this design (see doc/release.rst and
-[runs/r16_rvt_hold_eco.rst](runs/r16_rvt_hold_eco.rst)). Bench and coverage
-figures are from the same sign-off runs, and the mutant figures from R20, a
-function-only sign-off run after three bench checks were added (commit
-`1bdedc7`; the RTL and layout are unchanged, and R16's own bench, coverage
-and mutant checks passed at 26 of 30 and 15 of 20).
-
-| Target | Specification | Base (R16) | Short (R17) |
+| Target | Specification | Base (R25) | Short (R26) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks pass; `--release`: PASS, 29 checks with `lock` and `record` | PASS, 28 checks pass; `--release`: PASS, 29 checks |
-| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup WNS +17.5 ps at SS in `func`, +849.8 ps in `shift`, TNS 0 | setup WNS +6.0 ps at SS in `func`, +863.8 ps in `shift`, TNS 0 |
-| Hold | closed at every corner | +18.9 / +10.0 / +2.7 ps at SS / TT / FF; at FF every register and SRAM endpoint +8.0 ps or more, the worst path a `scan_in` port | +19.3 / +12.3 / +6.6 ps; registers and SRAMs +8.1 ps or more at FF |
-| Removal | closed at every corner | met; not checked in `shift` at the reset synchronizers' clear pins, which the test-mode bypass deselects (reset bypass bench) | as base |
-| Slew | 320 ps at SS | worst 306.5 ps, 0 pins over | worst 305.9 ps, 0 pins over |
-| Routing | no DRC, no overflow | 0 router violations, no global-route overflow, 0 DRC markers judged (deck on 76 of 378 windows) | 0 router violations, no overflow, 0 DRC markers judged (65 of 324 windows) |
+| Sign-off verdict | SIGNOFF PASS | **FAIL**: 26 checks pass; `routing` (`rules/Corner_Spacing/M3`) and `drc` (`rule/M3.S.6`) fail on one marker at (219.45, 71.22) um | PASS, 28 checks pass (`lock` among them) |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup WNS +16.3 ps at SS in `func`, +850.5 ps in `shift` and `capture`, TNS 0 | +10.9 ps in `func`, +863.1 ps in `shift` and `capture`, TNS 0 |
+| Hold | closed at every corner | +28.1 / +15.8 / +8.0 ps at SS / TT / FF in every mode; at FF the port paths +12.9 ps (`scan_in[5]`) | +26.4 / +15.0 / +8.0 ps; port paths +14.0 ps at FF |
+| Removal | closed at every corner | recovery met in every mode and corner (worst +895.3 ps at SS in `func`, `rst_n` to `u_reset_core.stage2`); no removal check in `shift` and `capture` at the reset synchronizers' clear pins, which the test-mode bypass deselects (reset bypass bench) | as base |
+| Slew | 320 ps at SS | worst 248.9 / 166.8 / 124.6 ps at SS / TT / FF, 0 pins over | 255.3 / 171.9 / 129.4 ps, 0 pins over |
+| Routing | no DRC, no overflow | **1 router-rule marker** (M3 corner spacing), no global-route overflow; **1 DRC marker judged** (M3.S.6; deck on 76 of 378 windows) | 0 markers, no overflow, 0 DRC markers judged (65 of 324 windows) |
 | LVS | clean | clean (metal and vias traced to every pin and port; the kit has no device-level deck) | clean |
 | Static IR drop | at most 3% per rail | 1.18% VDD (8.3 mV), fed at the M9 supply pins (estimate: typical-only SRAM power) | 0.67% VDD (4.7 mV) (estimate) |
-| Power | measured on the workload | 78.3 mW at TT: macros 48.1, clock 9.8, leakage 2.1 (estimate: typical-only SRAM power) | 78.3 mW at TT (estimate) |
+| Power | measured on the workload | 78.3 mW at TT: macros 48.1, clock 9.8, leakage 2.1 (estimate: typical-only SRAM power) | 78.4 mW at TT (estimate) |
 | Frame period, mask latency, frames lost | 320 cycles, at most 200, 0 | 320, 168, 0 | same RTL |
-| Cells | about 50,000 (limit 100,000) | 74,129 after synthesis, 81,213 standard cells on the final database | 74,129 after synthesis, 81,138 standard cells |
-| Cell area | | 11,381.9 um2 standard cells, 5,673.2 um2 macros | 11,376.1 um2 standard cells |
-| Hold buffers | as few as the paths need | 4,039 (3,694 at the tree, 43 in shift, 302 at global route; R9: 6,161) | 3,968 (3,616, 48, 304) |
+| Cells | about 50,000 (limit 100,000) | 74,129 after synthesis, 82,978 standard cells on the final database | 74,129 after synthesis, 83,109 standard cells |
+| Cell area | | 11,596.8 um2 standard cells, 5,673.2 um2 macros | 11,618.7 um2 standard cells |
+| Hold buffers | as few as the paths need | 4,126 (3,688 at the tree, 42 in `shift`, 64 in `capture`, 277 and 55 on port paths at global route) | 4,089 (3,622, 46, 43, 333, 45) |
 | Die area | at most 34,459 um2 | 34,458.1 um2 (261.522 x 131.760 um) | 31,351.3 um2 (261.522 x 119.880 um) |
 | Starting utilization | 49% base, 54% short at RTL freeze | 48.20% in the frozen outline (49.00% at freeze) | 53.07% (53.95% at freeze) |
-| Vt mix | SLVT at most 35% of cells | SLVT 8.29%, 47 RVT cells from the ECO stage | SLVT 8.43%, 118 RVT cells |
-| Kept pins | unchanged between revisions | 335 ports and supply pins unchanged, 18 north pins follow the edge (final databases and LEF views) | |
+| Vt mix | SLVT at most 35% of cells | SLVT 8.24%, 46 RVT cells from the ECO stage | SLVT 8.36%, 115 RVT cells |
+| Kept pins | unchanged between revisions | 335 ports and supply pins unchanged, 18 north pins follow the edge (final databases) | |
 | Line and branch coverage | 90% | 99.7% lines, 99.1% branches | same RTL |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) (R20; R16: 75%) | same RTL |
-| Scan chains | 7 on `clk`, 1 on `pclk`, every chain shifts, SRAMs idle | all eight flush on the routed netlist, 15 macros idle (407 s) | all eight flush, 15 macros idle (411 s) |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | same RTL |
+| Scan chains | 7 on `clk`, 1 on `pclk`, every chain shifts, SRAMs idle | all eight flush on the routed netlist, 15 macros idle (275 s) | all eight flush, 15 macros idle (282 s) |
 | Control outputs after reset | never unknown | none unknown over 2,000 cycles (four-state Icarus) | same RTL |
-| Clock | tree built, port skew in its window | sign-off clock check passes; latency 324.2 ps, skew 55.2 ps, port skew 27.0 ps at SS; `clk` registers 318.9 to 378.2 ps, SRAM clock pins 369.9 to 393.7 ps at SS | passes; 332.9, 55.9, 33.3 ps; registers 333.7 to 392.0 ps, SRAM pins 371.0 to 394.6 ps |
-| Hand-off views | every view read back | 10 of 10 read back (R16) | 10 of 10 read back (R17) |
+| Clock | tree built, port skew in its window | sign-off clock check passes; latency 325.5 ps, skew 56.7 ps, port skew 28.8 ps at SS | passes; 331.9, 60.4, 34.3 ps |
+| Hand-off views | every view read back | 11 of 11 read back (R25's database) | not built from R26 |
 
 ## Status
 
@@ -101,27 +87,33 @@ port paths get 20 ps of hold at global route and the registers' 8 ps in the
 ECO stage with sign-off's reference register, a `capture` stage repairs hold
 in scan capture, wires are cut at 60 um, and the OpenROAD stages run with
 address randomization off in a fixed environment (two checkouts wrote the
-same databases through detailed placement).
+same databases through detailed placement). They hold on a build from an
+empty folder (R25, R26): worst slew 255.3 ps at any corner (R21: 320 ps at
+FF), port paths +12.9 and +14.0 ps of hold at FF (R21: +1.5 and +5.2 ps),
+every register and SRAM endpoint +8.0 ps, `capture` timed and met, and the
+base revision repeated R24 through global routing.
 
 Open, or weak:
 
-- Release 1.2 is not built. Release 1.1 does not rebuild: R21, a `make
-  signoff` of it from an empty build folder, failed the short revision on two
-  scan-enable pins at 320 ps of slew at FF. The current flow has not yet run
-  from an empty build folder to sign-off; its first attempt (R23, commit
-  `b1ea085`) stopped at the base revision's ECO stage (310.5 ps at SS on a
-  95 um net), and the 60 um wire cut that followed is judged on one
-  development build (R24: the base revision's ECO stage passed with no
-  extracted pin over 300 ps, worst slew 254.7 / 170.6 / 127.3 ps at SS / TT /
-  FF, setup +16.3 ps, hold +8.1 ps and port paths +13.0 ps at FF, `shift`
-  and `capture` met; sign-off's timing and electrical checks alone passed
-  on its final database in all three modes, port paths +12.4 ps at FF). Release 1.2 needs one `make signoff
-  SIGNOFF_ARGS=--record` from an empty build folder (about 4 h 30 min on
-  this machine: detailed routing takes 73 to 81 min a revision and the two
-  take turns) and `signoff run --release` on both databases.
-- The README's table and runs/signoff.csv are release 1.1's (R16, R17). No
-  sign-off run has timed the `capture` mode on a database of the current
-  flow; on R16's database it passed (R21 record).
+- Release 1.2 is not signed off. Its build from an empty folder (R25, R26,
+  commit `7d88b26`) signed off the short revision and failed the base
+  revision on one M3 corner-spacing fault between `_014495_` and
+  `se_leaf_net_7332289`, which the router's own count at the end of
+  detailed routing missed and its checker finds in drt.odb (design review
+  B6). The flow has no check of the routed database beyond that count. A
+  check-and-repair script (flow/route_check.tcl) is written and is not in
+  the flow: on the short revision it confirmed ten markers that sign-off
+  does not report, all on M3 at x = 163.98 to 164.02 um, and the router's
+  repair on the routed database stopped on DRT-1231 at scan-enable pins
+  (R27 in runs/r25_release_1_2_build.rst). `signoff run --release` was not run on
+  R25 or R26.
+- Release 1.1 does not rebuild: R21, a `make signoff` of it from an empty
+  build folder, failed the short revision on two scan-enable pins at 320 ps
+  of slew at FF (doc/release.rst).
+- runs/signoff.csv holds R25's and R26's figures (`--record` of that
+  build); R25's are those of a revision that sign-off failed.
+- The hand-off views were built from R25's base database (11 of 11 read
+  back), not from R26's.
 - Builds still differ slightly between checkouts: the clock tree stage's
   mirroring and a few incremental global routes (30 guide lines) varied
   between two checkouts of `b1ea085`, with the same global-route figures;
