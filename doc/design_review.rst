@@ -380,6 +380,7 @@ the stage where it arises.
        sign-off passed, it confirmed ten markers that sign-off does not
        report, all on M3 at x = 163.98 to 164.02 um, and the router's
        repair on the routed database stopped on DRT-1231 at scan-enable
-       pins, after 3 and 14 minutes (R27).
+       pins, and once past them went over the whole die for 20 minutes and
+       left 197 violations of its own in its first iteration (R27).
      - none yet; R27 (tries of flow/route_check.tcl on R25's and R26's
        databases)

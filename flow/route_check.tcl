@@ -9,9 +9,9 @@
 # It writes route_check.odb and its reports and logs in that folder. Its tries so far are run R27
 # in the run records: on the short revision, whose database sign-off passed, it confirmed ten
 # markers on M3 at x = 163.98 to 164.02 um, which sign-off's routing check does not report, and the
-# router's repair on the routed database ran about 14 minutes per attempt and stopped on DRT-1231
-# at scan-enable pins. Both must be understood before the stage goes between detailed routing and
-# the ECO.
+# router's repair on the routed database stopped on DRT-1231 at scan-enable pins, and once past
+# them took 20 minutes for its first iteration over the whole die and left 197 violations of its
+# own. Both must be understood before the stage goes between detailed routing and the ECO.
 #
 # The router's own count at the end of detailed routing can miss a fault that its checker finds on
 # the written database: one build ended with "Number of violations = 0" and a corner-spacing fault

@@ -209,10 +209,16 @@ read any of its databases.
   them. The router's first iteration over the routed database took about
   14 minutes to reach 70%, rose to 106 violations of its own, and stopped
   again on DRT-1231
-  (``u_merge.stream_bank[1].u_bank.slot[9].bin_sum[12]/SE``).
+  (``u_merge.stream_bank[1].u_bank.slot[9].bin_sum[12]/SE``). The second
+  attempt, with that pin's net rerouted too, spent 7 min on pin access and
+  20 min on the router's first iteration over the whole die, which ended
+  with 197 violations; it was stopped in the second iteration, so the
+  repair never finished.
 
 So the script does not yet serve: its confirmed markers include nine to
 eleven at one x position in both revisions that sign-off does not report,
-and a repair by the router on a routed database is slow and stops on
-scan-enable pins without an access point. Both DRT-1231 pins are ``SE``
+and a repair by the router on a routed database is slow (its first
+iteration goes over the whole die, as in a full detailed route), adds
+violations of its own, and stops on scan-enable pins without an access
+point. Both DRT-1231 pins are ``SE``
 pins on the leaf nets of design review B1.
