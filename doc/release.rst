@@ -44,7 +44,8 @@ gave:
      - not run
    * - ``short``
      - R26: SIGNOFF PASS, 28 checks pass (``lock`` among them)
-     - not run
+     - SIGNOFF PASS, 29 checks pass (``lock`` and ``record`` among them),
+       on R26's database against R25's and R26's record
 
 Every own check passed in the same run. The fixes of B1 to B5 held: worst
 slew 255.3 ps at any corner, port paths +12.9 and +14.0 ps of hold at FF,

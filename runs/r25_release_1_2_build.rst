@@ -22,6 +22,12 @@ the base revision and R26 the short one. The make target exited non-zero.
      - SIGNOFF PASS: 28 checks pass
      -
 
+``signoff run signoff/dfs_detector.toml -D rev=short --release`` on R26's
+database, in the same folder after the run had written runs/signoff.csv, took
+22 min 45 s and is SIGNOFF PASS: 29 checks pass, ``lock`` and ``record``
+(18 of 18 figures against the record) among them. It was not run on R25's
+database, which had failed.
+
 Every own check passed in the same run, each with its negative run: the
 scan shift of all eight chains on both routed netlists with the 15 macros
 idle (275 s and 282 s), the Vt mix (SLVT 8.24% base, 8.36% short), the clock

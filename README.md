@@ -37,7 +37,7 @@ mutant figures are those of the same sign-off runs.
 
 | Target | Specification | Base (R25) | Short (R26) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **FAIL**: 26 checks pass; `routing` (`rules/Corner_Spacing/M3`) and `drc` (`rule/M3.S.6`) fail on one marker at (219.45, 71.22) um | PASS, 28 checks pass (`lock` among them) |
+| Sign-off verdict | SIGNOFF PASS | **FAIL**: 26 checks pass; `routing` (`rules/Corner_Spacing/M3`) and `drc` (`rule/M3.S.6`) fail on one marker at (219.45, 71.22) um | PASS, 28 checks pass (`lock` among them); `--release`: PASS, 29 checks with `lock` and `record` |
 | Core clock | 1.0 GHz at SS 0.63 V 100 C | setup WNS +16.3 ps at SS in `func`, +850.5 ps in `shift` and `capture`, TNS 0 | +10.9 ps in `func`, +863.1 ps in `shift` and `capture`, TNS 0 |
 | Hold | closed at every corner | +28.1 / +15.8 / +8.0 ps at SS / TT / FF in every mode; at FF the port paths +12.9 ps (`scan_in[5]`) | +26.4 / +15.0 / +8.0 ps; port paths +14.0 ps at FF |
 | Removal | closed at every corner | recovery met in every mode and corner (worst +895.3 ps at SS in `func`, `rst_n` to `u_reset_core.stage2`); no removal check in `shift` and `capture` at the reset synchronizers' clear pins, which the test-mode bypass deselects (reset bypass bench) | as base |
@@ -105,8 +105,9 @@ Open, or weak:
   the flow: on the short revision it confirmed ten markers that sign-off
   does not report, all on M3 at x = 163.98 to 164.02 um, and the router's
   repair on the routed database stopped on DRT-1231 at scan-enable pins
-  (R27 in runs/r25_release_1_2_build.rst). `signoff run --release` was not run on
-  R25 or R26.
+  (R27 in runs/r25_release_1_2_build.rst). `signoff run --release` on R26's
+  database passed (29 checks, `lock` and `record` among them); it was not run
+  on R25's.
 - Release 1.1 does not rebuild: R21, a `make signoff` of it from an empty
   build folder, failed the short revision on two scan-enable pins at 320 ps
   of slew at FF (doc/release.rst).
