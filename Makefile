@@ -27,7 +27,7 @@ COMMON := flow/settings.tcl flow/load.tcl
 ECO_LIBS := flow/eco_libs.tcl
 TIMING := constraints/func.sdc flow/timing_checks.tcl
 
-.PHONY: all flow synth outline floorplan pdn scan gpl stitch dpl cts shift capture grt drt eco final report ir bump-ir ci ci-flow ci-function ci-tracks \
+.PHONY: all flow synth outline floorplan pdn scan gpl stitch dpl cts shift capture grt drt route_check eco final report ir bump-ir ci ci-flow ci-function ci-tracks \
   check-reset-x check-reset-x-negative check-vt check-scan-shift check-scan-shift-negative \
   check-floorplan check-floorplan-negative check-revisions clean-rev signoff own-checks check-scan-shift-final check-clock check-clock-negative check-vt-final check-vt-negative check-revisions-negative FORCE \
   signoff-base signoff-short own-checks-revision own-checks-shared check-revisions-final check-reset-bypass check-reset-bypass-negative
@@ -54,11 +54,11 @@ endif
 
 # OpenROAD stage: runs flow/STAGE.tcl, fails on a constraint that matches nothing. Detailed routing
 # takes about 30 GB whatever its thread count, so the two revisions' routers take turns, each with
-# most of the machine.
+# most of the machine; the route check, which may run the router again, takes the same turn.
 define openroad_stage
 	@mkdir -p $(BUILD)/logs
 	@echo "== $(1) ($(REV))"
-	@$(if $(filter drt,$(1)),flock build/.drt.lock) $(STAGE_ENV) $(if $(filter drt,$(1)),THREADS=$(DRT_THREADS)) \
+	@$(if $(filter drt route_check,$(1)),flock build/.drt.lock) $(STAGE_ENV) $(if $(filter drt route_check,$(1)),THREADS=$(DRT_THREADS)) \
 	  $(PIN_ADDRESSES) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
 	  || (tail -n 30 $(BUILD)/logs/$(1).log; false)
 	@! grep -a -E '(STA|ORD|ODB)-[0-9]+\].*(not found|no valid objects)' $(BUILD)/logs/$(1).log \
@@ -113,7 +113,8 @@ $(eval $(call stage,shift,cts.odb,$(TIMING) constraints/shift.sdc))
 $(eval $(call stage,capture,shift.odb,$(TIMING) constraints/capture.sdc))
 $(eval $(call stage,grt,capture.odb,$(TIMING)))
 $(eval $(call stage,drt,grt.odb,))
-$(eval $(call stage,eco,drt.odb,$(TIMING) $(ECO_LIBS) flow/extract.tcl flow/eco_check.tcl constraints/shift.sdc constraints/capture.sdc))
+$(eval $(call stage,route_check,drt.odb,))
+$(eval $(call stage,eco,route_check.odb,$(TIMING) $(ECO_LIBS) flow/extract.tcl flow/eco_check.tcl constraints/shift.sdc constraints/capture.sdc))
 
 # Final database, netlist, DEF and GDS
 $(BUILD)/stamps/final.hash: FORCE $(BUILD)/eco.odb

@@ -16,7 +16,7 @@ foreach lib [concat $slow_libs $macro_libs] { read_liberty -corner slow $lib }
 # The macros' one view is read again for the other corners, which STA-1140 reports as a warning.
 foreach lib [concat $typical_libs $macro_libs] { read_liberty -corner typical $lib }
 foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib }
-read_db $build_dir/drt.odb
+read_db $build_dir/route_check.odb
 read_lef -library $rvt_lef
 source $platform/setRC.tcl
 
@@ -89,8 +89,8 @@ proc worst_slew {scene} {
 # Extracted parasitics first, then the constraints
 # The reference register of each port budget is chosen from the clock arrivals, so the constraints
 # are read on the extracted wires, as sign-off reads them.
-file delete $build_dir/drt.spef
-extract drt
+file delete $build_dir/route_check.spef
+extract route_check
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 

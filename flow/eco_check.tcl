@@ -16,7 +16,7 @@ read_db $build_dir/eco.odb
 # Parasitics of the routed database, which the swaps left as they were, read before the
 # constraints, whose port budgets choose their reference register from the clock arrivals
 suppress_message STA 1652
-foreach scene {slow typical fast} { read_spef -corner $scene $build_dir/drt.spef }
+foreach scene {slow typical fast} { read_spef -corner $scene $build_dir/route_check.spef }
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 

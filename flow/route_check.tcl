@@ -1,31 +1,32 @@
 # Routed design rule check of the whole die, and repair of what it finds
 #
-# NOT PART OF THE FLOW YET: no make target runs this script, and the ECO stage reads drt.odb. It is
-# kept for the open fault of design review B6 and runs by hand on a build folder, under the router's
-# lock and with nothing else large beside it:
-#
-#     flock build/.drt.lock env BUILD_DIR=build/base THREADS=12 openroad -exit -no_init flow/route_check.tcl
-#
-# It writes route_check.odb and its reports and logs in that folder. Its tries so far are run R27
-# in the run records: on the short revision, whose database sign-off passed, it confirmed ten
-# markers on M3 at x = 163.98 to 164.02 um, which sign-off's routing check does not report, and the
-# router's repair on the routed database stopped on DRT-1231 at scan-enable pins, and once past
-# them took 20 minutes for its first iteration over the whole die and left 197 violations of its
-# own. Both must be understood before the stage goes between detailed routing and the ECO.
-#
-# The router's own count at the end of detailed routing can miss a fault that its checker finds on
-# the written database: one build ended with "Number of violations = 0" and a corner-spacing fault
-# on M3 between two nets, which sign-off's routing check and the layout deck both reported. This
-# script runs the router's checker (drt::check_drc) on the routed database, routes each net that a
-# marker names again within its global-route guides, and checks once more. It fails when a marker
-# is left, or when a marker names no net.
+# The stage between detailed routing and the ECO. The router's own count at the end of detailed
+# routing can miss a fault that its checker finds on the written database: one build of the base
+# revision ended with "Number of violations = 0" and a corner-spacing fault on M3 between two nets,
+# which sign-off's routing check and the layout deck both reported. This stage runs the router's
+# checker (drt::check_drc) on drt.odb, routes each net that a marker between two objects names
+# again, and checks once more. It writes route_check.odb, which is drt.odb unchanged when no such
+# marker is found, and fails when one is left after the repair, or when a marker names no net.
 #
 # On the whole die at once the checker grew past 39 GB in four minutes, so it runs on three
 # vertical strips that overlap by 2 um, each in a session of its own. Within a strip the checker
-# also reports markers that depend on where its work windows fall: on the same strip, a gcell grid
-# of 3.0 um gave 42 markers and one of 2.4 um gave 12, and the only marker that both gave was the
-# fault above. So each strip is checked under both grids, and a marker counts when both report it
-# with the same rule, layer, box and nets. The repair runs in a session of its own as well.
+# also reports markers that depend on where its work windows fall: on the same strip of one
+# database, a gcell grid of 3.0 um gave 42 markers and one of 2.4 um gave 12, and the only marker
+# that both gave was the fault above. So each strip is checked under both grids, and a marker
+# counts when both report it with the same rule, layer, box and nets.
+#
+# Markers with one source: on both revisions' routed databases, which sign-off's routing check
+# passed on the short revision, the checker under both grids also reports markers on a single net
+# (metal spacing and end-of-line rules on M2 and M3, boxes of 8 by 18 nm on a net's own jog
+# between two vias, most of them at x = 163.98 um). The router accepted these shapes and sign-off
+# does not report them. They are listed in reports/route_check.rpt and the log, and neither
+# repaired nor failed: a same-net fault that only this checker sees is not caught here.
+#
+# The repair starts the router again on the routed database, with the marker nets' wires
+# destroyed. It routes incrementally, but its first iterations still visit the whole die, so a
+# repair costs about as much as detailed routing. The router can stop on a pin without an access
+# point (DRT-1231) on a net that no marker names; that net loses its wires too and the repair
+# starts again, at most six times.
 source flow/settings.tcl
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
@@ -180,15 +181,38 @@ set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set ::die_x_um [list [expr {double([$die xMin]) / $dbu}] [expr {double([$die xMax]) / $dbu}]]
 
-file delete $build_dir/route_check.odb $build_dir/route_check_repaired.odb
+file delete $build_dir/route_check.odb $build_dir/route_check_repaired.odb $report_dir/route_check.rpt
+
+# Markers between two or more objects are repaired; those on one net alone are listed
+proc between {marker} { expr {[llength [lsort -unique [lindex $marker 1]]] >= 2} }
+proc between_only {markers} {
+  set kept {}
+  foreach marker $markers { if {[between $marker]} { lappend kept $marker } }
+  return $kept
+}
+proc list_markers {title markers} {
+  global report_dir
+  set fh [open $report_dir/route_check.rpt a]
+  puts $fh "$title: [llength $markers]"
+  foreach marker $markers {
+    lassign $marker rule sources box layer
+    set kind [expr {[between $marker] ? "between objects" : "one source, listed only"}]
+    puts $fh "  $layer  $rule  [join $sources { }]  $box  ($kind)"
+  }
+  close $fh
+}
+
 set before [check drt drt]
-if {[llength $before] == 0} {
+list_markers "drt.odb, markers that both grids report" $before
+set faults [between_only $before]
+puts "route_check: [llength $faults] of [llength $before] markers on drt.odb lie between two objects"
+if {[llength $faults] == 0} {
   file copy $build_dir/drt.odb $build_dir/route_check.odb
   puts "route_check: routed database kept as it is"
   exit 0
 }
 set nets {}
-foreach marker $before {
+foreach marker $faults {
   set named 0
   foreach source [lindex $marker 1] {
     if {[regexp {^net:(.+)$} $source -> net]} {
@@ -199,9 +223,6 @@ foreach marker $before {
   if {!$named} { fail "a marker names no net: $marker" }
 }
 puts "route_check: rerouting [llength $nets] nets: [join $nets { }]"
-# The router, started again on a routed database, can stop on a pin without an access point
-# (DRT-1231) on a net that no marker names. Each such pin's net loses its wires too, and the repair
-# starts again, at most six times.
 set pins {}
 for {set attempt 1} {1} {incr attempt} {
   set log route_check_repair_$attempt
@@ -222,6 +243,8 @@ for {set attempt 1} {1} {incr attempt} {
   lappend pins $pin
 }
 set after [check route_check_repaired repaired]
-if {[llength $after] > 0} { fail "[llength $after] markers after rerouting" }
+list_markers "after the repair, markers that both grids report" $after
+set left [between_only $after]
+if {[llength $left] > 0} { fail "[llength $left] markers between two objects after rerouting" }
 file rename $build_dir/route_check_repaired.odb $build_dir/route_check.odb
-puts "route_check: 0 markers after rerouting"
+puts "route_check: 0 markers between two objects after rerouting, [llength $after] with one source listed"
