@@ -144,7 +144,7 @@ proc check {db name} {
     set xhi [expr {min($die_xhi, $die_xlo + $die_width * ($i + 1) / $strips + $overlap_um)}]
     set tag ${name}_s${i}_g$grid
     set env "ROUTE_CHECK_STEP=check ROUTE_CHECK_DB=$db ROUTE_CHECK_GRID=$grid ROUTE_CHECK_XLO=$xlo ROUTE_CHECK_XHI=$xhi ROUTE_CHECK_REPORT=$report_dir/route_check_$tag.rpt"
-    lappend commands "env $env openroad -exit -no_init -threads $per_session flow/route_check.tcl > $build_dir/logs/route_check_$tag.log 2>&1"
+    lappend commands "env $env setarch [exec uname -m] -R openroad -exit -no_init -threads $per_session flow/route_check.tcl > $build_dir/logs/route_check_$tag.log 2>&1"
   }
   # three at a time
   for {set k 0} {$k < [llength $commands]} {incr k 3} {
@@ -175,6 +175,8 @@ proc check {db name} {
   return $confirmed
 }
 
+# Child sessions run with address randomisation off, as the flow's stages do, so that a repair
+# repeats at a fixed thread count
 # The die's extent in x, from the routed database
 load_routed drt
 set die [[ord::get_db_block] getDieArea]
@@ -229,7 +231,7 @@ for {set attempt 1} {1} {incr attempt} {
   set ::env(ROUTE_CHECK_STEP) repair
   set ::env(ROUTE_CHECK_NETS) $nets
   set ::env(ROUTE_CHECK_PINS) $pins
-  set failed [catch {exec openroad -exit -no_init -threads $threads flow/route_check.tcl > $build_dir/logs/$log.log 2>@1}]
+  set failed [catch {exec setarch [exec uname -m] -R openroad -exit -no_init -threads $threads flow/route_check.tcl > $build_dir/logs/$log.log 2>@1}]
   if {!$failed && [file exists $build_dir/route_check_repaired.odb]} { break }
   set fh [open $build_dir/logs/$log.log r]
   set text [read $fh]
