@@ -23,10 +23,14 @@
 # repaired nor failed: a same-net fault that only this checker sees is not caught here.
 #
 # The repair starts the router again on the routed database, with the marker nets' wires
-# destroyed. It routes incrementally, but its first iterations still visit the whole die, so a
-# repair costs about as much as detailed routing. The router can stop on a pin without an access
-# point (DRT-1231) on a net that no marker names; that net loses its wires too and the repair
-# starts again, at most six times.
+# destroyed and an obstruction on each marker's box, which goes again before the database is
+# written. The router's own checker accepts these faults while it routes: rerouting the two nets of
+# a corner-spacing marker on the short revision without the obstruction gave the same marker in the
+# same box. The router reads the access points that detailed routing stored (-no_pin_access); with
+# a new pin access it stopped on a pin without an access point (DRT-1231) on both revisions. Should
+# that happen, the pin's net loses its wires too and the repair starts again, at most six times.
+# The router routes incrementally, but its first iterations still visit the whole die, so a repair
+# costs most of an hour at twelve threads.
 source flow/settings.tcl
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
@@ -100,9 +104,27 @@ if {$step eq "repair"} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     puts "route_check: rerouting $name"
   }
+  # Each marker's box is held by an obstruction on its layer while the router runs, so that the
+  # nets around it take another shape there; the obstructions go before the database is written.
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set held {}
+  foreach entry $::env(ROUTE_CHECK_BLOCKS) {
+    lassign $entry layer_name x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} { fail "marker layer $layer_name is not in the technology" }
+    set box [lmap v [list $x1 $y1 $x2 $y2] { expr {round($v * $dbu)} }]
+    lassign $box x1 y1 x2 y2
+    # A marker on an edge has no area: it is widened by 2 nm on each side
+    if {$x2 - $x1 < 4} { set x1 [expr {$x1 - 2}]; set x2 [expr {$x2 + 2}] }
+    if {$y2 - $y1 < 4} { set y1 [expr {$y1 - 2}]; set y2 [expr {$y2 + 2}] }
+    lappend held [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+    puts "route_check: $layer_name obstruction at $x1 $y1 $x2 $y2 (dbu) while rerouting"
+  }
   set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
   set start [clock seconds]
-  detailed_route -output_drc $report_dir/drc_route_check.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $report_dir/drc_route_check.rpt -droute_end_iter 64 -verbose 1 -no_pin_access
+  foreach obstruction $held { odb::dbObstruction_destroy $obstruction }
   puts "route_check: [llength $names] nets rerouted in [expr {[clock seconds] - $start}] s"
   write_db $build_dir/route_check_repaired.odb
   exit 0
@@ -214,7 +236,13 @@ if {[llength $faults] == 0} {
   exit 0
 }
 set nets {}
+set blocks {}
 foreach marker $faults {
+  lassign $marker rule sources box layer
+  if {![regexp {^\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)$} $box -> x1 y1 x2 y2]} {
+    fail "marker box not understood: $marker"
+  }
+  lappend blocks [list $layer $x1 $y1 $x2 $y2]
   set named 0
   foreach source [lindex $marker 1] {
     if {[regexp {^net:(.+)$} $source -> net]} {
@@ -230,6 +258,7 @@ for {set attempt 1} {1} {incr attempt} {
   set log route_check_repair_$attempt
   set ::env(ROUTE_CHECK_STEP) repair
   set ::env(ROUTE_CHECK_NETS) $nets
+  set ::env(ROUTE_CHECK_BLOCKS) $blocks
   set ::env(ROUTE_CHECK_PINS) $pins
   set failed [catch {exec setarch [exec uname -m] -R openroad -exit -no_init -threads $threads flow/route_check.tcl > $build_dir/logs/$log.log 2>@1}]
   if {!$failed && [file exists $build_dir/route_check_repaired.odb]} { break }
