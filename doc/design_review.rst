@@ -372,15 +372,22 @@ the stage where it arises.
        as written. The flow checks the routed database only by the router's
        own count.
      - serious
-     - Open. A stage between detailed routing and the ECO that runs the
-       router's checker on the routed database, routes the nets named by
-       its markers again and checks again. flow/route_check.tcl does this
-       and is not in the flow: the whole-die check grew past 39 GB, so it
-       checks three strips under two gcell grids; on R26's database, which
-       sign-off passed, it confirmed ten markers that sign-off does not
-       report, all on M3 at x = 163.98 to 164.02 um, and the router's
-       repair on the routed database stopped on DRT-1231 at scan-enable
-       pins, and once past them went over the whole die for 20 minutes and
-       left 197 violations of its own in its first iteration (R27).
-     - none yet; R27 (tries of flow/route_check.tcl on R25's and R26's
-       databases)
+     - A ``route_check`` stage between detailed routing and the ECO
+       (flow/route_check.tcl). It runs the router's checker on drt.odb in
+       three overlapping strips, each under two gcell grids, and counts a
+       marker that both grids report. Each counted marker between two
+       objects is repaired: the nets it names lose their wires, an
+       obstruction holds the marker's box on its layer, and the router runs
+       again on the routed database with the access points that detailed
+       routing stored; a pin that the router then finds without an access
+       point (DRT-1231) has its net rerouted too, and the repair starts
+       again. The stage fails when a counted marker between two objects is
+       left. Markers with one source (same-net jogs at x = 163.98 um in both
+       revisions, which sign-off does not report) are listed, not repaired.
+       Without the obstruction, a reroute gave the short revision's marker
+       again in the same box (R28a). The stage is stricter than sign-off:
+       the short revision's marker (18 by 14 nm, 22.8 nm corner to corner
+       against the deck's 20 nm) is repaired too.
+     - R28b (base revision: the fault repaired in three attempts, 0 markers
+       between two objects left; sign-off PASS, 28 checks). Not yet run on the short
+       revision, and not yet in a build from an empty folder

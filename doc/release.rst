@@ -52,13 +52,28 @@ slew 255.3 ps at any corner, port paths +12.9 and +14.0 ps of hold at FF,
 every register and SRAM endpoint +8.0 ps, setup +16.3 and +10.9 ps at SS,
 and ``shift`` and ``capture`` met. The one fault is in the routed database
 as the router wrote it, although the router's count at the end of detailed
-routing was 0 (design review B6). The flow has no stage yet that checks the
-routed database with the router's checker and repairs what it finds; a
-script for it (flow/route_check.tcl) is written and is not in the flow
-(run R27). Release 1.2 needs that stage, a build of both revisions with it,
-SIGNOFF PASS for both, and ``signoff run --release`` on both databases.
-runs/signoff.csv holds R25's and R26's figures. The record is
-runs/r25_release_1_2_build.rst.
+routing was 0 (design review B6).
+
+The ``route_check`` stage (commit ``262eeb5``) now stands between detailed
+routing and the ECO stage: it checks the routed database with the router's
+checker and repairs each fault between two nets by rerouting them around an
+obstruction on the fault's box. In R25's build folder, with every stage up to
+detailed routing kept (run R28b), it repaired the base revision's fault, and
+the base revision is SIGNOFF PASS (28 checks, ``lock`` among them), with the
+revision's own checks passing (the checks shared by both revisions were not
+run). ``signoff run --release`` on that database is recorded
+in runs/r28_route_check.rst.
+
+Release 1.2 still needs a build of both revisions from an empty folder with
+the stage, SIGNOFF PASS for both and ``signoff run --release`` on both
+databases. On this machine such a build takes about 6 h: 3 h 37 min as R25
+and R26, plus the stage on each revision, whose repair takes about 47
+minutes of routing for an attempt that ends, and loses what an attempt had
+done when the router stops on a pin without an access point (DRT-1231):
+the base revision needed three attempts, and the stage took 1 h 47 min
+(R28b). The short revision's route_check has not run with the
+obstruction; without it, its repair left the marker in place (R28a). The
+records are runs/r25_release_1_2_build.rst and runs/r28_route_check.rst.
 
 Release 1.1
 -----------

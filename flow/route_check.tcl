@@ -26,11 +26,13 @@
 # destroyed and an obstruction on each marker's box, which goes again before the database is
 # written. The router's own checker accepts these faults while it routes: rerouting the two nets of
 # a corner-spacing marker on the short revision without the obstruction gave the same marker in the
-# same box. The router reads the access points that detailed routing stored (-no_pin_access); with
-# a new pin access it stopped on a pin without an access point (DRT-1231) on both revisions. Should
-# that happen, the pin's net loses its wires too and the repair starts again, at most six times.
-# The router routes incrementally, but its first iterations still visit the whole die, so a repair
-# costs most of an hour at twelve threads.
+# same box. The router reads the access points that detailed routing stored (-no_pin_access), which
+# saves the 7 minutes of a new pin access. With either, the router can stop on a pin without an
+# access point (DRT-1231) on a net that no marker names: on the base revision it did so twice, in
+# its first and its third iteration. The pin's net then loses its wires too and the repair starts
+# again, at most six times. The router routes incrementally, but its first iterations still visit
+# the whole die, so each attempt costs most of an hour at twelve threads (47 minutes for the base
+# revision's third attempt, which passed).
 source flow/settings.tcl
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports

@@ -274,6 +274,29 @@ placed standard cell area after routing is given in brackets.
        stopped on DRT-1231
      - 74,129
      - 9,710
+   * - R28a (r28_route_check.rst)
+     - ``bf8dabd``/``178782d``, route_check stage, reroute alone; R25's and
+       R26's folder, stages to detailed routing kept
+     - routed check and repair; no sign-off run
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - short: the marker left after the reroute, stage failed; base
+       stopped by hand
+     - 74,129
+     - 9,710
+   * - R28b (r28_route_check.rst)
+     - ``262eeb5``, route_check with an obstruction on each marker; base,
+       R25's folder, stages to detailed routing kept
+     - whole sign-off: PASS, 28 checks
+     - +16.3
+     - 0
+     - +8.0 (ports +13.8, ECO stage)
+     - 0
+     - 0 (76 of 378 windows)
+     - 74,129
+     - 9,710 (11,597)
 
 R6 (r06_clock_tree_global_route.rst) took R4's base revision through the
 clock tree and global routing: setup WNS -19.4 ps and TNS -515.8 ps at SS,

@@ -7,14 +7,14 @@ dfs_detector-base,core_area_um2,33613.3
 dfs_detector-base,die_area_um2,34458.1
 dfs_detector-base,excepted_endpoints,3676
 dfs_detector-base,exceptions,32
-dfs_detector-base,hold_slack_ns,0.008032
+dfs_detector-base,hold_slack_ns,0.008006
 dfs_detector-base,max_delays_ns,13
 dfs_detector-base,period_ns,1
-dfs_detector-base,power_mw,78.3287
-dfs_detector-base,setup_slack_ns,0.016261
+dfs_detector-base,power_mw,78.3292
+dfs_detector-base,setup_slack_ns,0.016263
 dfs_detector-base,synth_cells,74129
 dfs_detector-base,timed_endpoints,70295
-dfs_detector-base,wire_length_um,494342
+dfs_detector-base,wire_length_um,494349
 dfs_detector-short,bench_frame_period_cycles,320
 dfs_detector-short,bench_frames_lost,0
 dfs_detector-short,bench_mask_latency_cycles,168

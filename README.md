@@ -10,9 +10,9 @@ pulse-log readout are over APB. It is one flat block in ASAP7 at 1.0 GHz, with
 15 SRAM macros, built in two revisions (`base` and `short`) from the same RTL,
 constraints and limits.
 
-| Base revision (R25) | Short revision (R26) |
+| Base revision (R28b) | Short revision (R26) |
 |---|---|
-| ![Routed base revision](runs/img/r25_routed_base.png) | ![Routed short revision](runs/img/r26_routed_short.png) |
+| ![Routed base revision](runs/img/r28_routed_base.png) | ![Routed short revision](runs/img/r26_routed_short.png) |
 
 The pictures are the routed revisions: macros orange, channel blockages pink,
 flops blue, other cells and fillers grey. The short revision gives up the
@@ -20,29 +20,35 @@ north strip of the base die to the north neighbour.
 
 ## Targets and results
 
-The table gives R25 (base) and R26 (short): one `make signoff
-SIGNOFF_ARGS=--record` of the current RTL, constraints and flow (commit
-`7d88b26`; later commits change documents and run records only, and add
-flow/route_check.tcl, which no make target runs) from a clean checkout with
-an empty build folder, in 3 h 37 min. The short revision is SIGNOFF PASS.
-The base revision is SIGNOFF FAIL on one fault: an M3 corner-spacing fault
-between two nets, which the router's own count at the end of detailed
-routing missed (`routing` and `drc` each report it once; design review B6).
-Every other check passed, and every own check passed. So release 1.2 is not
-signed off: see Status. Release 1.1 (R16, R17, commit `ffc3451`) was
-signed off on both revisions on one build, which does not repeat (R21,
-doc/release.rst). The record of this build is
-[runs/r25_release_1_2_build.rst](runs/r25_release_1_2_build.rst); the
-mutant figures are those of the same sign-off runs.
+The table gives R28b (base) and R26 (short). R25 and R26 are one `make
+signoff SIGNOFF_ARGS=--record` of commit `7d88b26` from a clean checkout
+with an empty build folder (3 h 37 min): the short revision is SIGNOFF PASS,
+and the base revision failed on one M3 corner-spacing fault that the router's
+own count at the end of detailed routing missed (design review B6). R28b is
+`make signoff SIGNOFF_ARGS=--record` of commit `262eeb5`, which adds the
+`route_check` stage between detailed routing and the ECO, in a copy of that
+build folder for the base revision: every stage up to detailed routing was
+kept, and `route_check`, the ECO stage, the final database, the own checks
+and sign-off were rebuilt. The stage repaired the fault, and the base
+revision is SIGNOFF PASS (28 checks), with its own checks (Vt mix, scan shift
+of the routed netlist, clock report) passing; the own checks shared by both
+revisions (floorplan, pin comparison, reset benches) did not run in R28b. The
+short revision has not been built with the stage (see Status), so the two
+columns come from two flows, and release 1.2 is not yet signed off as one
+build. Release 1.1 (R16, R17, commit `ffc3451`) was signed off on both
+revisions on one build, which does not repeat (R21, doc/release.rst). The
+records are [runs/r25_release_1_2_build.rst](runs/r25_release_1_2_build.rst)
+and [runs/r28_route_check.rst](runs/r28_route_check.rst); the mutant figures
+are those of the same sign-off runs.
 
-| Target | Specification | Base (R25) | Short (R26) |
+| Target | Specification | Base (R28b) | Short (R26) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **FAIL**: 26 checks pass; `routing` (`rules/Corner_Spacing/M3`) and `drc` (`rule/M3.S.6`) fail on one marker at (219.45, 71.22) um | PASS, 28 checks pass (`lock` among them); `--release`: PASS, 29 checks with `lock` and `record` |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks pass (`lock` among them); R25, the same database before `route_check`: FAIL on one M3 corner-spacing marker at (219.45, 71.22) um in `routing` and `drc` | PASS, 28 checks pass (`lock` among them); `--release`: PASS, 29 checks with `lock` and `record` |
 | Core clock | 1.0 GHz at SS 0.63 V 100 C | setup WNS +16.3 ps at SS in `func`, +850.5 ps in `shift` and `capture`, TNS 0 | +10.9 ps in `func`, +863.1 ps in `shift` and `capture`, TNS 0 |
-| Hold | closed at every corner | +28.1 / +15.8 / +8.0 ps at SS / TT / FF in every mode; at FF the port paths +12.9 ps (`scan_in[5]`) | +26.4 / +15.0 / +8.0 ps; port paths +14.0 ps at FF |
+| Hold | closed at every corner | +28.0 / +15.8 / +8.0 ps at SS / TT / FF in every mode; at FF the port paths +13.8 ps (`scan_in[5]`, ECO stage) | +26.4 / +15.0 / +8.0 ps; port paths +14.0 ps at FF |
 | Removal | closed at every corner | recovery met in every mode and corner (worst +895.3 ps at SS in `func`, `rst_n` to `u_reset_core.stage2`); no removal check in `shift` and `capture` at the reset synchronizers' clear pins, which the test-mode bypass deselects (reset bypass bench) | as base |
 | Slew | 320 ps at SS | worst 248.9 / 166.8 / 124.6 ps at SS / TT / FF, 0 pins over | 255.3 / 171.9 / 129.4 ps, 0 pins over |
-| Routing | no DRC, no overflow | **1 router-rule marker** (M3 corner spacing), no global-route overflow; **1 DRC marker judged** (M3.S.6; deck on 76 of 378 windows) | 0 markers, no overflow, 0 DRC markers judged (65 of 324 windows) |
+| Routing | no DRC, no overflow | 0 markers, no global-route overflow; 0 DRC markers judged (deck on 76 of 378 windows) | 0 markers, no overflow, 0 DRC markers judged (65 of 324 windows) |
 | LVS | clean | clean (metal and vias traced to every pin and port; the kit has no device-level deck) | clean |
 | Static IR drop | at most 3% per rail | 1.18% VDD (8.3 mV), fed at the M9 supply pins (estimate: typical-only SRAM power) | 0.67% VDD (4.7 mV) (estimate) |
 | Power | measured on the workload | 78.3 mW at TT: macros 48.1, clock 9.8, leakage 2.1 (estimate: typical-only SRAM power) | 78.4 mW at TT (estimate) |
@@ -56,10 +62,10 @@ mutant figures are those of the same sign-off runs.
 | Kept pins | unchanged between revisions | 335 ports and supply pins unchanged, 18 north pins follow the edge (final databases) | |
 | Line and branch coverage | 90% | 99.7% lines, 99.1% branches | same RTL |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | same RTL |
-| Scan chains | 7 on `clk`, 1 on `pclk`, every chain shifts, SRAMs idle | all eight flush on the routed netlist, 15 macros idle (275 s) | all eight flush, 15 macros idle (282 s) |
+| Scan chains | 7 on `clk`, 1 on `pclk`, every chain shifts, SRAMs idle | all eight flush on the routed netlist, 15 macros idle (399 s) | all eight flush, 15 macros idle (282 s) |
 | Control outputs after reset | never unknown | none unknown over 2,000 cycles (four-state Icarus) | same RTL |
-| Clock | tree built, port skew in its window | sign-off clock check passes; latency 325.5 ps, skew 56.7 ps, port skew 28.8 ps at SS | passes; 331.9, 60.4, 34.3 ps |
-| Hand-off views | every view read back | 11 of 11 read back (R25's database) | not built from R26 |
+| Clock | tree built, port skew in its window | sign-off clock check passes; latency 325.8 ps, skew 56.8 ps, port skew 28.7 ps at SS | passes; 331.9, 60.4, 34.3 ps |
+| Hand-off views | every view read back | 11 of 11 read back (R28b's database) | not built from R26 |
 
 ## Status
 
@@ -91,30 +97,41 @@ same databases through detailed placement). They hold on a build from an
 empty folder (R25, R26): worst slew 255.3 ps at any corner (R21: 320 ps at
 FF), port paths +12.9 and +14.0 ps of hold at FF (R21: +1.5 and +5.2 ps),
 every register and SRAM endpoint +8.0 ps, `capture` timed and met, and the
-base revision repeated R24 through global routing.
+base revision repeated R24 through global routing. The routed database is
+checked with the router's checker and its faults between two nets are
+repaired in a stage of their own (design review B6): on the base revision
+it repaired R25's fault, and sign-off passed (R28b).
 
 Open, or weak:
 
-- Release 1.2 is not signed off. Its build from an empty folder (R25, R26,
-  commit `7d88b26`) signed off the short revision and failed the base
-  revision on one M3 corner-spacing fault between `_014495_` and
-  `se_leaf_net_7332289`, which the router's own count at the end of
-  detailed routing missed and its checker finds in drt.odb (design review
-  B6). The flow has no check of the routed database beyond that count. A
-  check-and-repair script (flow/route_check.tcl) is written and is not in
-  the flow: on the short revision it confirmed ten markers that sign-off
-  does not report, all on M3 at x = 163.98 to 164.02 um, and the router's
-  repair on the routed database stopped on DRT-1231 at scan-enable pins
-  (R27 in runs/r25_release_1_2_build.rst). `signoff run --release` on R26's
-  database passed (29 checks, `lock` and `record` among them); it was not run
-  on R25's.
+- Release 1.2 is not signed off as one build. Its build from an empty
+  folder (R25, R26, commit `7d88b26`) signed off the short revision and
+  failed the base revision on one M3 corner-spacing fault that the router's
+  own count missed (design review B6). The `route_check` stage (commit
+  `262eeb5`) fixes that in its stage, and with it the base revision is
+  SIGNOFF PASS (R28b), but R28b kept R25's stages up to detailed routing
+  instead of starting from an empty folder. The short revision has not run
+  the stage with its obstruction: its route_check finds one corner-spacing
+  marker (18 by 14 nm, which the layout deck's 20 nm corner rule accepts and
+  sign-off does not report), and a reroute without the obstruction left it
+  in place (R28a), so R26 comes from the flow before the stage. A build of
+  both revisions from an empty folder with the stage would take about 6 h
+  on this machine; in R28b the stage alone took 1 h 47 min on the base
+  revision, since the router's repair restarts whenever it stops on a pin
+  without an access point (DRT-1231, twice there) and each attempt covers
+  the whole die (runs/r28_route_check.rst). `signoff run --release`: PASS on
+  R26's database; on R28b's, see doc/release.rst.
+- The route_check stage lists and does not repair markers with one source:
+  same-net jogs on M3 at x = 163.98 um (11 on the base revision, 9 on the
+  short one) that sign-off does not report. A same-net fault that only the
+  router's checker sees would pass the stage.
 - Release 1.1 does not rebuild: R21, a `make signoff` of it from an empty
   build folder, failed the short revision on two scan-enable pins at 320 ps
   of slew at FF (doc/release.rst).
-- runs/signoff.csv holds R25's and R26's figures (`--record` of that
-  build); R25's are those of a revision that sign-off failed.
-- The hand-off views were built from R25's base database (11 of 11 read
-  back), not from R26's.
+- runs/signoff.csv holds R28b's figures for the base revision and R26's for
+  the short one (`--record` of those runs).
+- The hand-off views were built from R28b's base database (11 of 11 read
+  back, `make REV=base views`, 15 min), not from R26's.
 - Builds still differ slightly between checkouts: the clock tree stage's
   mirroring and a few incremental global routes (30 guide lines) varied
   between two checkouts of `b1ea085`, with the same global-route figures;
