@@ -61,8 +61,8 @@ obstruction on the fault's box. In R25's build folder, with every stage up to
 detailed routing kept (run R28b), it repaired the base revision's fault, and
 the base revision is SIGNOFF PASS (28 checks, ``lock`` among them), with the
 revision's own checks passing (the checks shared by both revisions were not
-run). ``signoff run --release`` on that database is recorded
-in runs/r28_route_check.rst.
+run). ``signoff run --release`` on that database is SIGNOFF PASS, 29 checks,
+``lock`` and ``record`` among them.
 
 Release 1.2 still needs a build of both revisions from an empty folder with
 the stage, SIGNOFF PASS for both and ``signoff run --release`` on both

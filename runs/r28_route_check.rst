@@ -134,9 +134,11 @@ databases, the four-state reset, the reset bypass and the negative runs of
 the Vt, scan and clock checks), since the pin comparison needs the short
 revision's final database of the same flow.
 
-``signoff run signoff/dfs_detector.toml -D rev=base --release`` on R28b's
-database, in the same folder with its own output folder, was started at
-05:06 UTC after the run above; its result is added here when it ends.
+``signoff run signoff/dfs_detector.toml -D rev=base --release --out
+build/signoff/base-release`` on R28b's database, in the same folder after the
+run above had renewed runs/signoff.csv, from 05:06 to 05:35 UTC (29 min 45
+s): SIGNOFF PASS, 29 checks, ``lock`` and ``record`` (18 of 18 figures
+against the record) among them.
 
 Tries that did not serve
 ------------------------

@@ -43,7 +43,7 @@ are those of the same sign-off runs.
 
 | Target | Specification | Base (R28b) | Short (R26) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks pass (`lock` among them); R25, the same database before `route_check`: FAIL on one M3 corner-spacing marker at (219.45, 71.22) um in `routing` and `drc` | PASS, 28 checks pass (`lock` among them); `--release`: PASS, 29 checks with `lock` and `record` |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks pass (`lock` among them); `--release`: PASS, 29 checks with `lock` and `record`; R25, the same database before `route_check`: FAIL on one M3 corner-spacing marker at (219.45, 71.22) um in `routing` and `drc` | PASS, 28 checks pass (`lock` among them); `--release`: PASS, 29 checks with `lock` and `record` |
 | Core clock | 1.0 GHz at SS 0.63 V 100 C | setup WNS +16.3 ps at SS in `func`, +850.5 ps in `shift` and `capture`, TNS 0 | +10.9 ps in `func`, +863.1 ps in `shift` and `capture`, TNS 0 |
 | Hold | closed at every corner | +28.0 / +15.8 / +8.0 ps at SS / TT / FF in every mode; at FF the port paths +13.8 ps (`scan_in[5]`, ECO stage) | +26.4 / +15.0 / +8.0 ps; port paths +14.0 ps at FF |
 | Removal | closed at every corner | recovery met in every mode and corner (worst +895.3 ps at SS in `func`, `rst_n` to `u_reset_core.stage2`); no removal check in `shift` and `capture` at the reset synchronizers' clear pins, which the test-mode bypass deselects (reset bypass bench) | as base |
@@ -120,7 +120,8 @@ Open, or weak:
   revision, since the router's repair restarts whenever it stops on a pin
   without an access point (DRT-1231, twice there) and each attempt covers
   the whole die (runs/r28_route_check.rst). `signoff run --release`: PASS on
-  R26's database; on R28b's, see doc/release.rst.
+  R26's and on R28b's databases (29 checks each, `lock` and `record` among
+  them).
 - The route_check stage lists and does not repair markers with one source:
   same-net jogs on M3 at x = 163.98 um (11 on the base revision, 9 on the
   short one) that sign-off does not report. A same-net fault that only the
