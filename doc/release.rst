@@ -66,8 +66,9 @@ run). ``signoff run --release`` on that database is SIGNOFF PASS, 29 checks,
 
 Release 1.2 still needs a build of both revisions from an empty folder with
 the stage, SIGNOFF PASS for both and ``signoff run --release`` on both
-databases. On this machine such a build takes about 6 h: 3 h 37 min as R25
-and R26, plus the stage on each revision, whose repair takes about 47
+databases. On this machine such a build takes 6.5 to 7 h: 3 h 37 min as
+R25 and R26, plus the stage on each revision, which takes turns with the
+routers for memory, whose repair takes about 47
 minutes of routing for an attempt that ends, and loses what an attempt had
 done when the router stops on a pin without an access point (DRT-1231):
 the base revision needed three attempts, and the stage took 1 h 47 min

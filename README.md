@@ -29,7 +29,8 @@ own count at the end of detailed routing missed (design review B6). R28b is
 `route_check` stage between detailed routing and the ECO, in a copy of that
 build folder for the base revision: every stage up to detailed routing was
 kept, and `route_check`, the ECO stage, the final database, the own checks
-and sign-off were rebuilt. The stage repaired the fault, and the base
+and sign-off were rebuilt (later commits change documents, run records and
+a comment in flow/route_check.tcl). The stage repaired the fault, and the base
 revision is SIGNOFF PASS (28 checks), with its own checks (Vt mix, scan shift
 of the routed netlist, clock report) passing; the own checks shared by both
 revisions (floorplan, pin comparison, reset benches) did not run in R28b. The
@@ -115,8 +116,9 @@ Open, or weak:
   marker (18 by 14 nm, which the layout deck's 20 nm corner rule accepts and
   sign-off does not report), and a reroute without the obstruction left it
   in place (R28a), so R26 comes from the flow before the stage. A build of
-  both revisions from an empty folder with the stage would take about 6 h
-  on this machine; in R28b the stage alone took 1 h 47 min on the base
+  both revisions from an empty folder with the stage would take 6.5 to 7 h
+  on this machine (the two routers and their repairs take turns, for
+  memory); in R28b the stage alone took 1 h 47 min on the base
   revision, since the router's repair restarts whenever it stops on a pin
   without an access point (DRT-1231, twice there) and each attempt covers
   the whole die (runs/r28_route_check.rst). `signoff run --release`: PASS on
