@@ -25,7 +25,8 @@ R28a: reroute alone (commits ``bf8dabd`` and ``178782d``)
      - base (R25's drt.odb)
      - short (R26's drt.odb)
    * - Check: markers that both grids report
-     - 12 in 236 s: the fault (M3 ``Corner Spacing``, ``_014495_`` and
+     - 12 (the same as in R28b, whose logs replaced these): the fault (M3
+       ``Corner Spacing``, ``_014495_`` and
        ``se_leaf_net_7332289``, box (219.438, 71.213) to (219.456, 71.221)
        um) and 11 with one source, all on M3 at x = 163.98 to 164.00 um
      - 10 in 217 s: one M3 ``Corner Spacing`` between ``_000589_`` and
@@ -52,8 +53,8 @@ detailed routing with "Number of violations = 0", and rerouting the short
 revision's two nets from their guides gave the marker again in the same box.
 
 The two markers against the layout deck's rule: M3.S.6 asks 20 nm
-corner-to-corner, measured as a Euclidean distance (the kit's deck
-asap7.lydrc, read, not run). The base revision's marker box is 18 by 8 nm,
+corner-to-corner, measured as a Euclidean distance (the kit's layout deck,
+read, not run). The base revision's marker box is 18 by 8 nm,
 19.7 nm corner to corner, under the rule, and the deck and sign-off report
 it (R25). The short revision's is 18 by 14 nm, 22.8 nm, over the rule;
 sign-off's routing check does not report it (R26), while the router's
