@@ -170,13 +170,16 @@ Reports
 ``report_valid`` and ``report_ready`` form a valid/ready handshake. A record is
 transferred in a cycle where both are high. While ``report_valid`` is high and
 ``report_ready`` low, ``report_data`` holds. ``report_ready`` may be low for
-any time. Records are reported in the order they were logged.
+any time. Records are reported in the order they were logged. While records
+wait, each is on ``report_data`` four or five cycles after the previous
+transfer.
 
 Interrupts
 ~~~~~~~~~~
 
-``irq_vacate[s]`` rises when ``vote_count`` bursts of chirped pulses of stream
-``s`` lie within ``window`` microseconds, and stays high until software writes
+``irq_vacate[s]`` rises when a new burst of chirped pulses of stream ``s``
+brings the bursts within ``window`` microseconds to ``vote_count`` or more, and
+stays high until software writes
 1 to bit ``s`` of ``IRQ``.
 
 Resets
@@ -205,7 +208,8 @@ Either reset may be asserted at any time, alone or together with the other,
 also in the middle of a transfer between the clocks. The core becomes ready
 about 300 cycles after ``rst_n`` rises (the initialization sweep and one
 configuration transfer). An APB access may start in the first ``pclk`` cycle
-after ``presetn`` rises.
+after ``presetn`` rises. An access that starts in that cycle has one wait state
+more than the table gives.
 
 Registers
 ---------
@@ -341,7 +345,8 @@ write completes. A new value of ``DETECT`` applies from the next bin to be
 compared, of ``TRACK`` from the next frame's end. The status registers
 (``IRQ`` reads, ``STATUS`` and ``LOG_COUNT`` to ``DROPPED1``) are copies that
 the core refreshes continuously and are never more than about 8 ``pclk`` cycles
-old.
+old. After ``presetn`` rises they read zero until the first status transfer
+arrives, within about 8 ``pclk`` cycles.
 
 Wait states
 ~~~~~~~~~~~
@@ -355,11 +360,16 @@ Wait states
    * - read of any register but ``LOG_LO``
      - high in the first access cycle
      - 0
-   * - write while no configuration transfer is in flight
+   * - write to ``DETECT`` to ``WINDOW``, ``IRQ`` or ``VOTE_CLEAR`` while no
+       configuration transfer is in flight
      - high in the first access cycle
      - 0
-   * - write while a configuration transfer is in flight
+   * - write to ``DETECT`` to ``WINDOW``, ``IRQ`` or ``VOTE_CLEAR`` while a
+       configuration transfer is in flight
      - low until the transfer's acknowledge returns (about 6 ``pclk``)
+     - 0
+   * - any other write
+     - high in the first access cycle
      - 0
    * - ``LOG_LO`` read, core ready
      - low until the record is back (about 6 ``pclk``)
@@ -382,7 +392,8 @@ Where requests meet
        up to 128 cycles later than it would have been.
    * - A request while the transform holds the other stream's frame
      - It waits and enters right after that frame. Requests are served in
-       arrival order.
+       arrival order. A restart marker pending then takes the next free slot
+       first, and the frame enters about 5 cycles later.
    * - A mask while the merger's queue holds two entries
      - The mask is still sent on ``mask_bits``, but the merger drops it and
        ``LOSTn`` counts one.
@@ -407,7 +418,9 @@ Where requests meet
      - ``LOG_HI`` returns the high half of the record that ``LOG_LO``
        returned.
    * - ``rst_n`` falls while a ``LOG_LO`` read waits for its record
-     - The read ends with ``pslverr``. A ``presetn`` reset abandons the read
+     - The read ends with ``pslverr`` if ``rst_n`` falls before the ``pclk``
+       edge at which ``pready`` rises, and otherwise with the record. A
+       ``presetn`` reset abandons the read
        (no APB transfer completes during that reset).
    * - A configuration write while the core is in reset
      - The write completes. The value is sent again when the core leaves reset.

@@ -139,8 +139,8 @@ leaves a half-finished handshake.
 A reset of the core alone (``rst_n`` low, ``presetn`` high) clears every unit
 of the core: sample framing, the transform's tags, floors and pulse state
 (re-initialized), open tracks, the fitter, the log pointers and the report
-register, burst votes and interrupts, counters and the core's copy of the
-configuration. APB registers keep their programmed values. When ``rst_n``
+register, burst votes and interrupts and counters, and returns the core's copy
+of the configuration to the defaults. APB registers keep their programmed values. When ``rst_n``
 rises, the core runs its initialization sweep and the APB side sends the whole
 configuration again, so the core resumes with the programmed settings.
 
@@ -477,7 +477,8 @@ End of frame. In the cycle after the scan, for every open slot of the stream:
   ``t_last = F - start``, ``f_min`` and ``f_max`` take in the current range, and
   the partials go to the sum pass with ``t = F - start``;
 * otherwise misses grow by one;
-* the slot closes if its misses reach ``gap_frames``, or if
+* a slot that was not extended closes if its misses reach ``gap_frames`` (0
+  acts as 1), and any slot closes if
   ``F - start + 1 >= width_limit``.
 
 Restart. A restart entry of stream ``s`` closes every open slot of ``s``, after
@@ -566,7 +567,7 @@ Chirp flag. The pulse is linear FM (``chirp = 1``) when ``width >= 2`` and
 
 The fitter hands each record to the log and, when it is chirped, to the burst
 voter. It takes the next track when both have accepted. A fit takes 20 to 40
-cycles.
+cycles, and about 15 when the divide is skipped.
 
 Pulse log and reports
 ---------------------
@@ -640,8 +641,8 @@ status copies, the interrupt and clear commands and the log read. The core side
 status sources. Three channels cross between them, each a toggle handshake
 through ``sync_2ff`` synchronizers with a held data word:
 
-* Configuration, ``pclk`` to ``clk``. After every register write, and after
-  either domain leaves reset, the APB side toggles its request. The core side
+* Configuration, ``pclk`` to ``clk``. After every write to ``DETECT`` to
+  ``WINDOW``, ``IRQ`` or ``VOTE_CLEAR``, and after either domain leaves reset, the APB side toggles its request. The core side
   sees the toggle two or three cycles later, captures the whole snapshot (the
   configuration registers and two command toggle bits per stream for
   interrupt clear and vote clear) and toggles its acknowledge. A register write
