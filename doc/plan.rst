@@ -412,8 +412,8 @@ Mask. ``mask[k] = above`` for bin ``k`` in natural order. After the frame's
 last bin the mask register drives ``mask_bits`` with ``mask_valid`` high for one
 cycle and ``mask_stream`` set to the stream; ``mask_bits`` and ``mask_stream``
 hold until the next mask. The same mask is pushed into the merger's queue. An
-aborted frame updates nothing and sends no mask. A restart marker pushes a
-restart entry into the queue.
+aborted frame updates nothing and sends no mask. A restart marker is passed on
+to the merger in order with the masks.
 
 Track merger
 ------------
@@ -422,11 +422,12 @@ The merger works on frequency index ``f = k XOR 64``, so ``f = 0`` is bin 64
 (-100 MHz) and ``f = 127`` is bin 63 (+98.4 MHz). Both ends lie outside the
 160 MHz channel, and a chirp that crosses the channel centre stays one track.
 
-Queue. A two-entry queue holds masks (with stream) and restart entries from
-bin detection. A mask that meets a full queue is a lost frame: it is dropped
-and ``frames_lost`` of its stream counts one. A restart entry that meets a full
-queue is held until there is room, and it is always served before any later
-mask of its stream.
+Queue. A two-entry queue holds masks (with stream) from bin detection. A mask
+that meets a full queue is a lost frame: it is dropped and ``frames_lost`` of
+its stream counts one. A restart takes no queue entry. It is kept as a flag of
+its stream, served after every mask of the stream that reached the queue before
+it and before any later one. Restarts of a stream with no mask of the stream
+in between are served as one.
 
 Slots. Each stream has ``OPEN_TRACKS`` slots (16 to 32 accepted; 16, the default,
 brings the cell count nearest the planned 50,000). A slot is *free*, *open* or *closed*. An open slot holds:
@@ -480,8 +481,8 @@ End of frame. In the cycle after the scan, for every open slot of the stream:
 * the slot closes if its misses reach ``gap_frames``, or if
   ``F - start + 1 >= width_limit``.
 
-Restart. A restart entry of stream ``s`` closes every open slot of ``s``, after
-the sum pass of the stream's last frame.
+Restart. A restart of stream ``s`` closes every open slot of ``s``, after the
+sum pass of the stream's last frame.
 
 Sums. The least-squares sums of a slot are ``n``, ``S_t``, ``S_tt``, ``S_f`` and
 ``S_tf`` over all its bins, with ``t`` the frame number since the track's start

@@ -876,7 +876,7 @@ class DetectorModel:
                 bin_re, bin_im = spectrum(frame.samples_i, frame.samples_q)
                 frame.mask = detectors[s].compare(energy(bin_re, bin_im), config)
 
-        # Merger queue entries: masks, then restarts after the masks before them
+        # Merger inputs: masks, then each restart after the masks before it
         items = []
         for s in (0, 1):
             last_mask = {}
@@ -907,13 +907,14 @@ class DetectorModel:
         tracks = []
         masks = []
         for time, kind, s, item in items:
-            # Masks are never lost: one that might meet a full queue raises instead
+            # Only masks take queue entries. A mask is never lost: one that might meet a
+            # full queue raises instead.
             waiting = [start for start in waiting if start > time]
             if kind == 0 and len(waiting) >= 2:
                 raise TimingHazard(f"stream {s} mask at cycle {time} may meet a full merger queue")
             scan_start = max(time, merger_free, sum_end[s])
-            waiting.append(scan_start)
             if kind == 0:
+                waiting.append(scan_start)
                 config = timeline.at("track", scan_start, scan_start + SCAN_CYCLES)
                 closed = mergers[s].scan(merger_order(item.mask), config, scan_start, fitter,
                                          item.last_cycle)

@@ -35,50 +35,48 @@ module track_merge #(
 
     // Queue
     wire         head_valid;
-    wire         head_kind;
     wire         head_stream;
     wire [127:0] head_mask;
+    wire [1:0]   restart_due;
+    wire [1:0]   restart_taken;
     wire         pass_busy;
     wire         pass_stream;
-    wire         serve;
+    wire         start_scan;
 
     track_queue u_queue (
-        .clk         (clk),
-        .reset       (reset),
-        .push_valid  (push_valid),
-        .push_kind   (push_kind),
-        .push_stream (push_stream),
-        .push_mask   (push_mask),
-        .pop         (serve),
-        .head_valid  (head_valid),
-        .head_kind   (head_kind),
-        .head_stream (head_stream),
-        .head_mask   (head_mask),
-        .frame_lost  (frame_lost)
+        .clk           (clk),
+        .reset         (reset),
+        .push_valid    (push_valid),
+        .push_kind     (push_kind),
+        .push_stream   (push_stream),
+        .push_mask     (push_mask),
+        .pop           (start_scan),
+        .restart_taken (restart_taken),
+        .head_valid    (head_valid),
+        .head_stream   (head_stream),
+        .head_mask     (head_mask),
+        .restart_due   (restart_due),
+        .frame_lost    (frame_lost)
     );
 
-    // Entries are served in order. One of stream s waits for the sum pass of
-    // s to finish, both for a scan and for the closes of a restart.
-    reg scanning;
-    reg scan_stream;
-    reg restart_close;
-    reg restart_stream;
+    // Masks are scanned in order. Work of stream s, a scan or the closes of a
+    // due restart, waits for the sum pass of s to finish, and a mask of s also
+    // waits for a due restart of s.
+    reg       scanning;
+    reg       scan_stream;
+    reg [1:0] restart_close;
 
-    assign serve = head_valid & ~scanning & ~(pass_busy & (pass_stream == head_stream));
+    wire [1:0] pass_of = {pass_busy & pass_stream, pass_busy & ~pass_stream};
+    wire [1:0] stream_held = pass_of | restart_due;
 
-    wire start_scan = serve & ~head_kind;
+    assign start_scan = head_valid & ~scanning & ~stream_held[head_stream];
+    assign restart_taken = restart_due & ~pass_of & {2{~scanning}};
 
     always @(posedge clk)
         if (reset)
-            restart_close <= 1'b0;
+            restart_close <= 2'b00;
         else
-            restart_close <= serve & head_kind;
-
-    always @(posedge clk)
-        if (reset)
-            restart_stream <= 1'b0;
-        else if (serve)
-            restart_stream <= head_stream;
+            restart_close <= restart_taken;
 
     // Scan, bit f of the shift register is bin f ^ 64
     reg [127:0] scan_bits;
@@ -184,7 +182,7 @@ module track_merge #(
             wire passed = pass_stream == s;
             wire handed = close_stream == s;
 
-            assign bank_active[s] = (scanning & scanned) | (pass_issuing & passed) | (close_valid & handed) | (restart_close & (restart_stream == s));
+            assign bank_active[s] = (scanning & scanned) | (pass_issuing & passed) | (close_valid & handed) | restart_close[s];
 
             track_bank #(
                 .OPEN_TRACKS (N)
@@ -205,7 +203,7 @@ module track_merge #(
                 .frame_end      (frame_end & scanned),
                 .gap_frames     (gap_frames),
                 .width_limit    (width_limit),
-                .close_all      (restart_close & (restart_stream == s)),
+                .close_all      (restart_close[s]),
                 .pass_issue     (pass_issuing & passed),
                 .pass_slot      (pass_slot),
                 .pass_extended  (pass_extended[s]),
