@@ -474,6 +474,48 @@ def split():
     return Case("split", short_config(floor_shift=1), stimulus)
 
 
+def queue():
+    rng = np.random.default_rng(1414)
+    frames = 112
+    slots = frames_to_slots(frames + 1)
+    signals = [Signal(slots + 64, rng), Signal(slots + 64, rng)]
+
+    # Chirps of eight frames, a new one every five frames, so that a track of each
+    # stream is open in every frame from 56 on
+    for s in (0, 1):
+        for index, first in enumerate(range(56, frames - 8, 5)):
+            signals[s].chirp(10.0 + 23 * (index % 5) + 7 * s, 0.3, frames_to_slots(first),
+                             frames_to_slots(first + 8), 300, ramp=32)
+
+    # Input errors shortly after the last sample S of a kept frame: the valids at S + offset,
+    # then the stream resumes on a grid whose frames end phase cycles after stream 0's. Each
+    # phase puts the restarts of the next burst into the merger's queue just before the
+    # other stream's next mask arrives.
+    times = [regular_times(slots, 0), regular_times(slots, 180)]
+    bursts = [
+        (1, 62, (5, 8, 10, 13), 170),                  # two off-grid samples 5 cycles apart
+        (1, 72, (5, 7, 10, 15, 20, 25, 27), 180),      # two off-grid samples 20 cycles apart
+        (1, 82, (5, 8, 11, 14, 17, 20), 140),          # a valid every third cycle
+        (0, 94, (5, 8, 10, 13), 0),                    # the same on stream 0
+    ]
+    for stream, frame, offsets, phase in bursts:
+        framing = dm.frame_stream(stream, [(t, 0, 0) for t in times[stream]])
+        last = next(f.last_cycle for f in framing.frames
+                    if f.last_cycle >= dm.GRID * frames_to_slots(frame))
+        resume = last + offsets[-1] + 2
+        resume += (phase - resume) % (dm.GRID * dm.HOP)
+        count = len([t for t in times[stream] if t > last])
+        times[stream] = ([t for t in times[stream] if t <= last] + [last + o for o in offsets]
+                         + regular_times(count, resume))
+    end = dm.GRID * slots
+    stimulus = []
+    for s in (0, 1):
+        stimulus += samples(s, signals[s], [t for t in times[s] if t < end])
+    stimulus.sort(key=lambda sample: (sample[0], sample[1]))
+    case = Case("queue", short_config(), stimulus)
+    return case
+
+
 # Checks of the scenarios themselves
 
 def runs_per_mask(result, stream, first, last):
@@ -598,6 +640,18 @@ def verify(case, result):
             f"{where} {value:.2f}" for where, value in dm.HEADROOM.items()
             if where.startswith(("stage 7", "W")))
 
+    if case.name == "queue":
+        # Each stream's masks and records are those of the stream alone
+        assert result.input_errors[0] >= 3 and result.input_errors[1] >= 8, result.input_errors
+        for s in (0, 1):
+            alone = dm.DetectorModel(case.open_tracks).run(
+                case.register_writes(), case.events,
+                [sample for sample in case.stimulus if sample[1] == s])
+            assert [dm.mask_word(f.mask) for f in alone.masks_of(s)] == \
+                [dm.mask_word(f.mask) for f in result.masks_of(s)]
+            assert sorted(r.word() for r in alone.records) == \
+                sorted(r.word() for r in records if r.stream == s)
+
     if case.name == "saturation":
         runs = [len(dm.TrackMerger.runs(dm.merger_order(frame.mask)))
                 for frame in result.frames[0] if frame.epoch > 0]
@@ -670,6 +724,7 @@ BUILDERS = {
     "twiddle": twiddle,
     "saturation": saturation,
     "split": split,
+    "queue": queue,
 }
 
 

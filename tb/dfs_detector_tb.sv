@@ -566,6 +566,7 @@ endtask
 
 `include "tb/core_tests.svh"
 `include "tb/track_tests.svh"
+`include "tb/queue_tests.svh"
 
 // Run selection
 initial begin
@@ -586,7 +587,10 @@ initial begin
             test_saturation();
         end
         "jitter": test_jitter();
-        "collide": test_collide();
+        "collide": begin
+            test_collide();
+            test_queue();
+        end
         "backpressure": test_backpressure();
         "apb": test_apb();
         "reset_core": test_reset_core();
