@@ -215,10 +215,14 @@ module bin_detect (
         count5 <= stream[3] ? state_read_data[47:32] : state_read_data[15:0];
     end
 
-    // Difference low half, threshold compare terms, count increment
+    // Difference low half, threshold compare terms, count increment and limit
     // The compare term 16E - F * thr - 1 is non-negative exactly when the bin
     // is above. The rows of F * thr enter inverted, which subtracts
     // F * thr + 8, and the constant 7 in the low bits of 16E completes it.
+    // floor_shift and pulse_max are sampled in the same cycle as threshold,
+    // so that a new DETECT value never meets a bin halfway. The limit test
+    // count5 >= pulse_max equals count_next6 > pulse_max, except that a
+    // count saturated at 0xffff is never over a pulse_max of 0xffff.
     function [81:0] compress41;
         input [40:0] a;
         input [40:0] b;
@@ -251,6 +255,8 @@ module bin_detect (
     reg [15:0] energy_high6;
     reg [31:0] floor6;
     reg [15:0] count_next6;
+    reg        count_over6;
+    reg [3:0]  floor_shift6;
 
     wire [16:0] difference_low = {1'b0, energy5[15:0]} + {1'b0, ~floor5[15:0]} + 17'd1;
 
@@ -262,9 +268,11 @@ module bin_detect (
         energy_high6 <= energy5[31:16];
         floor6 <= floor5;
         count_next6 <= (count5 == 16'hffff) ? count5 : count5 + 16'd1;
+        count_over6 <= (count5 >= pulse_max) & ~(&count5 & &pulse_max);
+        floor_shift6 <= floor_shift;
     end
 
-    // Difference high half and floor step, compare low carry, count limit
+    // Difference high half and floor step, compare low carry
     reg [31:0] step7;
     reg [19:0] compare_sum7;
     reg [19:0] compare_carry7;
@@ -275,7 +283,7 @@ module bin_detect (
 
     wire [16:0] difference_high = {1'b0, energy_high6} + {1'b1, ~floor6[31:16]} + {16'd0, difference_carry6};
     wire signed [32:0] difference = {difference_high, difference_low6};
-    wire signed [32:0] step = difference >>> floor_shift;
+    wire signed [32:0] step = difference >>> floor_shift6;
     wire [21:0] compare_low = {1'b0, compare_sum6[20:0]} + {1'b0, compare_carry6[20:0]};
 
     always @(posedge clk) begin
@@ -285,7 +293,7 @@ module bin_detect (
         compare_low_carry7 <= compare_low[21];
         floor7 <= floor6;
         count_next7 <= count_next6;
-        count_over7 <= count_next6 > pulse_max;
+        count_over7 <= count_over6;
     end
 
     // Floor sum low half, compare sign
