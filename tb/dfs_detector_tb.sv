@@ -566,6 +566,7 @@ endtask
 
 `include "tb/core_tests.svh"
 `include "tb/track_tests.svh"
+`include "tb/detect_tests.svh"
 
 // Run selection
 initial begin
@@ -592,7 +593,10 @@ initial begin
         "reset_core": test_reset_core();
         "reset_apb": test_reset_apb();
         "reset_min": test_reset_min();
-        "floor": test_floor();
+        "floor": begin
+            test_floor();
+            test_detect_change();
+        end
         "votes": test_votes();
         "twiddle": begin
             test_twiddle();
