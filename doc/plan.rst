@@ -140,9 +140,10 @@ A reset of the core alone (``rst_n`` low, ``presetn`` high) clears every unit
 of the core: sample framing, the transform's tags, floors and pulse state
 (re-initialized), open tracks, the fitter, the log pointers and the report
 register, burst votes and interrupts and counters, and returns the core's copy
-of the configuration to the defaults. APB registers keep their programmed values. When ``rst_n``
-rises, the core runs its initialization sweep and the APB side sends the whole
-configuration again, so the core resumes with the programmed settings.
+of the configuration to the defaults. APB registers keep their programmed
+values. When ``rst_n`` rises, the core runs its initialization sweep and the
+APB side sends the whole configuration again, so the core resumes with the
+programmed settings.
 
 A reset of the APB side alone (``presetn`` low, ``rst_n`` high) returns every
 register to its default, clears the APB ends of the channels and abandons a
@@ -643,10 +644,11 @@ status sources. Three channels cross between them, each a toggle handshake
 through ``sync_2ff`` synchronizers with a held data word:
 
 * Configuration, ``pclk`` to ``clk``. After every write to ``DETECT`` to
-  ``WINDOW``, ``IRQ`` or ``VOTE_CLEAR``, and after either domain leaves reset, the APB side toggles its request. The core side
-  sees the toggle two or three cycles later, captures the whole snapshot (the
-  configuration registers and two command toggle bits per stream for
-  interrupt clear and vote clear) and toggles its acknowledge. A register write
+  ``WINDOW``, ``IRQ`` or ``VOTE_CLEAR``, and after either domain leaves reset,
+  the APB side toggles its request. The core side sees the toggle two or three
+  cycles later, captures the whole snapshot (the configuration registers and
+  two command toggle bits per stream for interrupt clear and vote clear) and
+  toggles its acknowledge. A register write
   that arrives while a transfer is in flight waits with ``pready`` low until the
   acknowledge returns, so the snapshot never changes while the core may be
   capturing it. A command is a change of its toggle bit between two captured

@@ -3,7 +3,7 @@
 // written back seven cycles later. The bits of a frame are collected in output
 // order and loaded into the mask register in natural bin order after the last
 // bin. Frames that the overlap buffer aborted pass through without any update,
-// and restart markers push a restart entry in order with the masks.
+// and restart markers are passed to the merger in order with the masks.
 module bin_detect (
     input  wire         clk,
     input  wire         reset,
