@@ -3,7 +3,8 @@
 // carry-save form. One 51-bit adder then resolves D and N, takes |N| and
 // runs a non-restoring division that gives a saturation bit and 15 bits of
 // |N| * 4096 / D, one per cycle. The record then waits at the output until
-// the log and the voter take it.
+// the log and the voter take it, and its time field is the time base of the
+// cycle in which they do.
 module slope_fit (
     input  wire        clk,
     input  wire        reset,
@@ -27,7 +28,7 @@ module slope_fit (
     input  wire [15:0] bins_max,
     input  wire [30:0] now_us,
     output reg         record_valid,
-    output reg  [63:0] record,
+    output wire [63:0] record,
     input  wire        record_ready
 );
 
@@ -246,8 +247,13 @@ module slope_fit (
         else if (record_ready)
             record_valid <= 1'b0;
 
+    reg [40:0] record_fields;
+
     always @(posedge clk)
         if (busy & (phase == PHASE_RECORD))
-            record <= {stream, chirp, slope, width, f_min, f_max, now_us[22:0]};
+            record_fields <= {stream, chirp, slope, width, f_min, f_max};
+
+    // The voter takes its burst time from now_us in the same cycle
+    assign record = {record_fields, now_us[22:0]};
 
 endmodule
