@@ -29,6 +29,7 @@ module vote_stream (
     reg  [16:0] gap_low;
     reg  [14:0] gap_high;
     reg         burst_open;
+    reg  [7:0]  count_limit;
     reg         deciding;
     reg         stage1;
     reg         stage2;
@@ -89,6 +90,11 @@ module vote_stream (
             burst_open <= 1'b0;
         else if (deciding)
             burst_open <= 1'b1;
+
+    // The count limit is taken with the burst gap
+    always @(posedge clk)
+        if (deciding)
+            count_limit <= vote_count;
 
     // Read-modify-write sequence
     always @(posedge clk)
@@ -173,7 +179,7 @@ module vote_stream (
             irq <= 1'b0;
         else if (clear_start & (irq_clear_pending | clear_irq))
             irq <= 1'b0;
-        else if (burst_write & (votes_after_burst >= {1'b0, vote_count}))
+        else if (burst_write & (votes_after_burst >= {1'b0, count_limit}))
             irq <= 1'b1;
 
 endmodule
