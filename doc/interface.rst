@@ -417,7 +417,8 @@ Where requests meet
    * - An interrupt or vote clear and a chirped pulse of the same stream
      - A pulse that reaches the voter before the clear counts in the old votes
        and is cleared with them. A pulse that reaches it during or after the
-       clear starts a new burst in the cleared table.
+       clear starts a new burst in the cleared table. A clear written while a
+       pulse waits for an earlier clear takes effect once the pulse is counted.
    * - Two chirped pulses in one burst
      - One vote, written by the first.
    * - Overlap buffer: a frame read and a sample write of one word

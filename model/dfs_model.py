@@ -557,9 +557,12 @@ class FitterTiming:
             ready = [item for item in self.pending if item[0] <= start]
             item = min(ready, key=lambda entry: (entry[1], entry[2]))
             self.pending.remove(item)
-            done = start + FIT_CYCLES
+            # Only clears written before the record reaches the voter hold it, because
+            # a clear that comes while a record waits runs after that record
+            handed = start + FIT_CYCLES
+            done = handed
             for stream, low, high in self.stalls:
-                if stream == item[1] and low <= done and start <= high:
+                if stream == item[1] and low <= handed and start <= high:
                     done = max(done, high + FIT_CYCLES)
             self.free_at = done
             self.release[item[3]] = done

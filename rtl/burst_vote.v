@@ -38,8 +38,8 @@ module burst_vote (
     wire chirped = record[62];
     wire stream = record[63];
     assign vote_ready = init_done & (~chirped | (stream ? ready1 : ready0));
-    wire take0 = record_valid & init_done & chirped & ~stream & ready0;
-    wire take1 = record_valid & init_done & chirped & stream & ready1;
+    wire offer0 = record_valid & init_done & chirped & ~stream;
+    wire offer1 = record_valid & init_done & chirped & stream;
 
     // Ageing visit every 16 cycles
     always @(posedge clk)
@@ -61,7 +61,7 @@ module burst_vote (
     vote_stream u_stream0 (
         .clk              (clk),
         .reset            (reset),
-        .take             (take0),
+        .offer            (offer0),
         .now_us           (now_us),
         .burst_gap        (burst_gap),
         .vote_count       (vote_count),
@@ -95,7 +95,7 @@ module burst_vote (
     vote_stream u_stream1 (
         .clk              (clk),
         .reset            (reset),
-        .take             (take1),
+        .offer            (offer1),
         .now_us           (now_us),
         .burst_gap        (burst_gap),
         .vote_count       (vote_count),

@@ -2,11 +2,12 @@
 // the entry at the write pointer, writes its time stamp there and counts the
 // entry if it was invalid. Ageing visits are the same read-modify-write, run
 // between bursts, and a clear sweeps the table once nothing is in flight, so
-// the table never sees two operations at a time.
+// the table never sees two operations at a time. A clear that is requested
+// while a record waits runs after that record.
 module vote_stream (
     input  wire        clk,
     input  wire        reset,
-    input  wire        take,
+    input  wire        offer,
     input  wire [30:0] now_us,
     input  wire [15:0] burst_gap,
     input  wire [7:0]  vote_count,
@@ -44,6 +45,7 @@ module vote_stream (
     reg  [7:0]  sweep;
     reg         clear_pending;
     reg         irq_clear_pending;
+    reg         record_first;
     reg         age_pending;
 
     // Time differences
@@ -56,11 +58,15 @@ module vote_stream (
     wire age_over = (age_upper[14:8] != 7'd0) | ({age_upper[7:0], age_low[15:0]} > window);
 
     // Operation control
+    // A record that waits while a clear is requested goes ahead of that clear,
+    // and a running clear is never restarted under a waiting record.
     wire busy = deciding | stage1 | stage2 | stage3;
     wire clear_request = clear_votes | clear_irq;
-    wire clear_start = (clear_pending | clear_request) & ~busy;
-    assign ready = ~busy & ~clearing & ~clear_pending & ~clear_request;
+    wire clear_held = record_first | (offer & clearing);
+    wire clear_start = (clear_pending | clear_request) & ~busy & ~clear_held;
+    assign ready = ~busy & ~clearing & (record_first | ~(clear_pending | clear_request));
 
+    wire take = offer & ready;
     wire age_start = age_pending & ready & ~take;
     wire burst_write = stage3 & operation_burst;
     wire age_write = stage3 & ~operation_burst & entry_valid & age_over;
@@ -143,9 +149,15 @@ module vote_stream (
             clear_pending <= 1'b0;
             irq_clear_pending <= 1'b0;
         end else begin
-            clear_pending <= (clear_pending | clear_request) & busy;
-            irq_clear_pending <= (irq_clear_pending | clear_irq) & busy;
+            clear_pending <= (clear_pending | clear_request) & ~clear_start;
+            irq_clear_pending <= (irq_clear_pending | clear_irq) & ~clear_start;
         end
+
+    always @(posedge clk)
+        if (reset)
+            record_first <= 1'b0;
+        else
+            record_first <= ~take & (record_first | (offer & clear_request));
 
     always @(posedge clk)
         if (reset) begin
