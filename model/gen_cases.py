@@ -408,6 +408,32 @@ def votes_schedule(case):
     case.check_cycles = sorted(c for c in case.check_cycles if c < result.stimulus_length)
 
 
+def vote_timing():
+    rng = np.random.default_rng(1414)
+    # One microsecond a cycle. A series of five chirps closes one every two frames (640 us,
+    # beyond the 100 us burst gap), then two chirps close in one frame, then two single
+    # chirps follow, each far from the others. The bench times its own BURST and
+    # VOTE_CLEAR writes against these records.
+    length = 8
+    series = [20 + 2 * j for j in range(5)]
+    pair = 42
+    singles = [56, 78]
+    frames = singles[-1] + length + 6
+    slots = frames_to_slots(frames + 1)
+    signal = Signal(slots, rng)
+    starts = series + [pair, pair] + singles
+    bands = [10.0 + 24 * j for j in range(5)] + [20.0, 80.0, 50.0, 50.0]
+    for f, start in zip(bands, starts):
+        signal.chirp(f, 0.5, frames_to_slots(start), frames_to_slots(start + length), 300,
+                     ramp=32)
+    config = short_config(floor_shift=1, width_min=8, cycles_per_us=0, burst_gap=100,
+                          vote_count=200, window=0xFFFFFF)
+    stimulus = samples(0, signal, regular_times(slots, 0))
+    case = Case("vote_timing", config, stimulus)
+    case.notes["starts"] = starts
+    return case
+
+
 def twiddle():
     rng = np.random.default_rng(1212)
     settle = frames_to_slots(12)
@@ -567,6 +593,14 @@ def verify(case, result):
         assert len(result.bursts[1]) == 1
         summary += f", votes at each burst {counts}"
 
+    if case.name == "vote_timing":
+        # One chirped record of stream 0 per chirp, each closing as long after its start
+        closes = sorted(r.track.close_frame for r in chirped)
+        starts = sorted(case.notes["starts"])
+        assert all(r.stream == 0 for r in chirped) and len(closes) == len(starts), closes
+        assert len({close - start for close, start in zip(closes, starts)}) == 1, closes
+        summary += f", chirped records close in frames {closes}"
+
     if case.name == "split":
         band = [r for r in records if r.f_min <= 80 and r.f_max >= 86]
         assert len(band) == 1 and band[0].track.slot == 9 and not result.dropped[0], band
@@ -667,6 +701,7 @@ BUILDERS = {
     "reset_min": reset_min,
     "floor": floor,
     "votes": votes,
+    "vote_timing": vote_timing,
     "twiddle": twiddle,
     "saturation": saturation,
     "split": split,

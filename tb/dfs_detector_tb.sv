@@ -566,6 +566,7 @@ endtask
 
 `include "tb/core_tests.svh"
 `include "tb/track_tests.svh"
+`include "tb/vote_tests.svh"
 
 // Run selection
 initial begin
@@ -593,7 +594,10 @@ initial begin
         "reset_apb": test_reset_apb();
         "reset_min": test_reset_min();
         "floor": test_floor();
-        "votes": test_votes();
+        "votes": begin
+            test_votes();
+            test_vote_timing();
+        end
         "twiddle": begin
             test_twiddle();
             test_split();
