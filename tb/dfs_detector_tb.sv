@@ -568,6 +568,7 @@ endtask
 `include "tb/track_tests.svh"
 `include "tb/queue_tests.svh"
 `include "tb/detect_tests.svh"
+`include "tb/vote_tests.svh"
 
 // Run selection
 initial begin
@@ -601,7 +602,10 @@ initial begin
             test_floor();
             test_detect_change();
         end
-        "votes": test_votes();
+        "votes": begin
+            test_votes();
+            test_vote_timing();
+        end
         "twiddle": begin
             test_twiddle();
             test_split();
