@@ -182,6 +182,16 @@ All runs use ``+period_ns`` for the ``clk`` period, and ``pclk`` is 10 ns.
        one frame
      - R2, transform order
      - same-cycle requests, dropped runs
+   * - ``queue``, played after ``collide`` in the same run
+     - input errors of one stream shortly after a kept frame of it (two
+       off-grid samples 5 and 20 cycles apart, a valid in every third
+       cycle), timed so that their restarts reach the merger just before the
+       other stream's next mask, first on stream 1 and then on stream 0;
+       ``LOST0`` and ``LOST1`` read 0, and the generator checks that each
+       stream's masks and records equal a model run of that stream alone
+     - merger queue and restart rules, "An input error never stalls the
+       transform or disturbs the other stream"
+     - input errors of both streams, no lost frame
    * - ``backpressure``
      - ``report_ready`` low until the stimulus has drained; meanwhile
        ``LOG_ADDR``, ``LOG_LO`` and ``LOG_HI`` of the newest, the next to be
@@ -225,6 +235,17 @@ All runs use ``+period_ns`` for the ``clk`` period, and ``pclk`` is 10 ns.
      - gain step, widening chirp, chirp across DC
      - R5, R6, C1
      - an all-ones mask, a record spanning ``f`` = 64
+   * - DETECT change, played after ``floor`` in the same run
+     - a stimulus of its own in which every bin of a frame has one energy:
+       quiet frames settle the floors, ``DETECT`` (threshold 0x10,
+       ``floor_shift`` 15, ``pulse_max`` 65,535) meets a loud frame, and a
+       write of threshold 0xFF, ``floor_shift`` 0 and ``pulse_max`` 0 is
+       captured among its bins; the loud mask must change from ones to zeros
+       once inside the frame and the next, louder frame's mask must equal it,
+       so every bin compared with the old value kept the old floor rule;
+       three trials place the change at compare positions 29, 69 and 109
+     - one ``DETECT`` value per bin
+     - nothing (the run's own stimulus)
    * - ``votes``
      - burst voting against ``checks.hex``; the vote counts in ``STATUS``
        polled during the stimulus and bounded by the bursts of the chirped
@@ -233,6 +254,17 @@ All runs use ``+period_ns`` for the ``clk`` period, and ``pclk`` is 10 ns.
      - R7, C2, ageing rule
      - checks, an ``IRQ`` clear and a ``VOTE_CLEAR``, polls that must see a
        vote of each stream
+   * - ``vote_timing``, played after ``votes`` in the same run
+     - the case against the model, then three timed replays: a
+       ``VOTE_CLEAR`` holds the first of two records fitted back to back, and
+       every report must come the same number of cycles after its time field
+       and ``STATUS`` must show the bursts that the fields give; a ``BURST``
+       write of gap 65,535 and count 2 swept in single cycles across each
+       record's hand-over must never raise ``irq_vacate[0]``; a second
+       ``VOTE_CLEAR`` while a record waits, and clears back to back for 3,000
+       cycles, must let the record go within one sweep and end with 0 votes
+     - one time base sample and one ``BURST`` value per record, clear order
+     - ``TIMEBASE`` 0, a pair of chirps closing in one frame
    * - ``twiddle``
      - full-scale tones at the twiddle angles
      - R15
@@ -295,10 +327,10 @@ from the project root, with these plusargs:
    * - floor, votes, twiddle
      - ``+test=NAME``
 
-Sign-off allows twelve runs, so the ``tracks`` run plays the saturation case
-after tracks16 and the ``twiddle`` run plays the split case after its own.
-The bench includes tb/dfs_bench.svh, tb/core_tests.svh and tb/track_tests.svh
-by their paths from the project root, reads tests/cases/ and writes nothing.
+Sign-off allows twelve runs, so some runs play a second test after their own
+case, as the table above gives.
+The bench includes tb/dfs_bench.svh, tb/core_tests.svh, tb/track_tests.svh,
+tb/queue_tests.svh, tb/detect_tests.svh and tb/vote_tests.svh by their paths from the project root, reads tests/cases/ and writes nothing.
 Its watchdog ends a run after three times the stimulus length plus 1.5 ms of
 simulated time.
 

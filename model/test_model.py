@@ -322,7 +322,7 @@ def test_burst_voting():
 def test_cases_replay():
     names = ["workload", "tracks24", "tracks16", "tracks32", "jitter", "collide", "backpressure",
              "apb", "reset_core", "reset_apb", "reset_min", "floor", "votes", "twiddle",
-             "split"]
+             "split", "queue", "vote_timing"]
     missing = [name for name in names if not (CASES / name / "counts.hex").exists()]
     assert not missing, f"cases not generated: {missing}"
     for name in names:
