@@ -234,6 +234,9 @@ set faults [between_only $before]
 puts "route_check: [llength $faults] of [llength $before] markers on drt.odb lie between two objects"
 if {[llength $faults] == 0} {
   file copy $build_dir/drt.odb $build_dir/route_check.odb
+  # file copy keeps drt.odb's date, which is older than this stage's stamp, so make would run the
+  # stage again on its next call
+  file mtime $build_dir/route_check.odb [clock seconds]
   puts "route_check: routed database kept as it is"
   exit 0
 }
