@@ -389,5 +389,7 @@ the stage where it arises.
        the short revision's marker (18 by 14 nm, 22.8 nm corner to corner
        against the deck's 20 nm) is repaired too.
      - R28b (base revision: the fault repaired in three attempts, 0 markers
-       between two objects left; sign-off PASS, 28 checks; ``--release`` PASS, 29 checks). Not yet run on the short
-       revision, and not yet in a build from an empty folder
+       between two objects left; sign-off PASS, 28 checks; ``--release``
+       PASS, 29 checks); R29 and R30, both revisions from an empty folder
+       (no marker between two objects, no repair needed; sign-off PASS on
+       both). The repair has not run on the short revision

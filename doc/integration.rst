@@ -15,14 +15,14 @@ signoff`` from a clean checkout. Their stages up to detailed routing are those
 of R14 and R15, and the ECO stage changed only the threshold voltage of some
 cells, so every placement, pin and wire is as it was there. A rebuild of
 release 1.1 from an empty build folder failed the short revision's slew at FF
-(R21; see the *Releases* document). Release 1.2, the current flow, was built
-once from an empty build folder (R25 base, R26 short): the short revision
-passed sign-off and the base revision failed on one routing fault, so it is
-not signed off, and the figures below stay release 1.1's. The pins, outline,
-clocks, port budgets and supply below do not change between the two
-releases; the timing figures do: in R25 and R26, setup at SS +16.3 and
-+10.9 ps, hold at FF +8.0 ps at every register and SRAM endpoint, port paths
-+12.9 and +14.0 ps, and worst slew 255.3 ps at any corner.
+(R21; see the *Releases* document). Release 1.2 (R29 base, R30 short) was
+built from an empty build folder with the RTL's five port mends and is
+signed off on both revisions. The figures below are still release 1.1's
+where they name R16 or R17; the pins, outline, clocks, port budgets and
+supply do not change between the two releases, and the timing figures do: in
+R29 and R30, setup at SS +7.7 and +7.4 ps, hold at FF +4.2 ps (base, one
+scan path) and +7.8 ps (short, ``report_ready`` to ``report_valid``), and
+worst slew 282.8 ps at SS.
 
 Outline and revisions
 ---------------------

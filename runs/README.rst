@@ -297,6 +297,26 @@ placed standard cell area after routing is given in brackets.
      - 0 (76 of 378 windows)
      - 74,129
      - 9,710 (11,597)
+   * - R29 (r29_release_1_2_build.rst)
+     - ``3ef166b``, five RTL mends, base, empty folder
+     - whole sign-off: PASS, 28 checks
+     - +7.7
+     - 0
+     - +4.2 (ports +20.2, sign-off)
+     - 0
+     - 0 (76 of 378 windows)
+     - 74,128
+     - 9,712 (11,591)
+   * - R30 (r29_release_1_2_build.rst)
+     - ``3ef166b``, five RTL mends, short, same build
+     - whole sign-off: PASS, 28 checks
+     - +7.4
+     - 0
+     - +7.8 (ports +7.8, sign-off)
+     - 0
+     - 0 (65 of 324 windows)
+     - 74,128
+     - 9,712 (11,627)
 
 R6 (r06_clock_tree_global_route.rst) took R4's base revision through the
 clock tree and global routing: setup WNS -19.4 ps and TNS -515.8 ps at SS,
@@ -314,10 +334,10 @@ three mutant survivors were added to the bench: all pass, 26 of 30 and 18 of
 
 The bench figures (frame period 320 cycles, mask latency 168 cycles, no frame
 lost) come from the workload run of every bench build since the front end
-landed, and the coverage and mutant figures from ``signoff run --only
-lock,design,bench,coverage,mutants`` on the same RTL.
+landed, and the coverage and mutant figures from the sign-off runs on the
+same RTL (R29 and R30: 99.5% of lines, 99.0% of branches, 27 of 30 and 18 of
+20 control mutants caught).
 
 runs/signoff.csv is written by ``signoff run signoff/dfs_detector.toml -D
-rev=REV --record`` and holds the main figures of R25 and R26 (R25's
-revision failed sign-off), against which later whole runs, the ``--release``
-runs among them, are compared.
+rev=REV --record`` and holds the main figures of R29 and R30, against which
+later whole runs, the ``--release`` runs among them, are compared.

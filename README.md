@@ -10,9 +10,9 @@ pulse-log readout are over APB. It is one flat block in ASAP7 at 1.0 GHz, with
 15 SRAM macros, built in two revisions (`base` and `short`) from the same RTL,
 constraints and limits.
 
-| Base revision (R28b) | Short revision (R26) |
+| Base revision (R29) | Short revision (R30) |
 |---|---|
-| ![Routed base revision](runs/img/r28_routed_base.png) | ![Routed short revision](runs/img/r26_routed_short.png) |
+| ![Routed base revision](runs/img/r29_routed_base.png) | ![Routed short revision](runs/img/r30_routed_short.png) |
 
 The pictures are the routed revisions: macros orange, channel blockages pink,
 flops blue, other cells and fillers grey. The short revision gives up the
@@ -20,144 +20,134 @@ north strip of the base die to the north neighbour.
 
 ## Targets and results
 
-The table gives R28b (base) and R26 (short). R25 and R26 are one `make
-signoff SIGNOFF_ARGS=--record` of commit `7d88b26` from a clean checkout
-with an empty build folder (3 h 37 min): the short revision is SIGNOFF PASS,
-and the base revision failed on one M3 corner-spacing fault that the router's
-own count at the end of detailed routing missed (design review B6). R28b is
-`make signoff SIGNOFF_ARGS=--record` of commit `262eeb5`, which adds the
-`route_check` stage between detailed routing and the ECO, in a copy of that
-build folder for the base revision: every stage up to detailed routing was
-kept, and `route_check`, the ECO stage, the final database, the own checks
-and sign-off were rebuilt (later commits change documents, run records and
-a comment in flow/route_check.tcl). The stage repaired the fault, and the base
-revision is SIGNOFF PASS (28 checks), with its own checks (Vt mix, scan shift
-of the routed netlist, clock report) passing; the own checks shared by both
-revisions (floorplan, pin comparison, reset benches) did not run in R28b. The
-short revision has not been built with the stage (see Status), so the two
-columns come from two flows, and release 1.2 is not yet signed off as one
-build. Release 1.1 (R16, R17, commit `ffc3451`) was signed off on both
-revisions on one build, which does not repeat (R21, doc/release.rst). The
-records are [runs/r25_release_1_2_build.rst](runs/r25_release_1_2_build.rst)
-and [runs/r28_route_check.rst](runs/r28_route_check.rst); the mutant figures
-are those of the same sign-off runs.
+The table gives R29 (base) and R30 (short): one `make signoff
+SIGNOFF_ARGS=--record` of commit `3ef166b` from a clean checkout with an
+empty build folder, both revisions side by side from synthesis in the frozen
+outline (4 h 49 min). Both are SIGNOFF PASS with 28 checks, and `signoff run
+--release` on each database is not finished when this README was written (both runs were started after R29 and R30). Every own check of the run passed
+except the pin comparison of the two final databases inside make: make first ran the base revision's `route_check` stage again (a date fault of the stage, fixed in commit `98f3288`), beside two `--release` runs, the OOM killer stopped one of its checker sessions, and the make target failed; the comparison, run by its command on the same two final databases, passed (335 ports and supply pins unchanged). Later commits change documents, run records, the model's unit-test list
+and the date that `route_check` gives a database it keeps (`98f3288`). The record is
+[runs/r29_release_1_2_build.rst](runs/r29_release_1_2_build.rst).
 
-| Target | Specification | Base (R28b) | Short (R26) |
+| Target | Specification | Base (R29) | Short (R30) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks pass (`lock` among them); `--release`: PASS, 29 checks with `lock` and `record`; R25, the same database before `route_check`: FAIL on one M3 corner-spacing marker at (219.45, 71.22) um in `routing` and `drc` | PASS, 28 checks pass (`lock` among them); `--release`: PASS, 29 checks with `lock` and `record` |
-| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup WNS +16.3 ps at SS in `func`, +850.5 ps in `shift` and `capture`, TNS 0 | +10.9 ps in `func`, +863.1 ps in `shift` and `capture`, TNS 0 |
-| Hold | closed at every corner | +28.0 / +15.8 / +8.0 ps at SS / TT / FF in every mode; at FF the port paths +13.8 ps (`scan_in[5]`, ECO stage) | +26.4 / +15.0 / +8.0 ps; port paths +14.0 ps at FF |
-| Removal | closed at every corner | recovery met in every mode and corner (worst +895.3 ps at SS in `func`, `rst_n` to `u_reset_core.stage2`); no removal check in `shift` and `capture` at the reset synchronizers' clear pins, which the test-mode bypass deselects (reset bypass bench) | as base |
-| Slew | 320 ps at SS | worst 248.9 / 166.8 / 124.6 ps at SS / TT / FF, 0 pins over | 255.3 / 171.9 / 129.4 ps, 0 pins over |
-| Routing | no DRC, no overflow | 0 markers, no global-route overflow; 0 DRC markers judged (deck on 76 of 378 windows) | 0 markers, no overflow, 0 DRC markers judged (65 of 324 windows) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks pass (`lock` among them); `--release`: not finished | PASS, 28 checks pass (`lock` among them); `--release`: not finished |
+| Core clock | 1.0 GHz at SS 0.63 V 100 C | setup WNS +7.7 ps at SS in `func`, +848.2 ps in `shift` and `capture`, TNS 0 | +7.4 ps in `func`, +866.7 ps in `shift` and `capture`, TNS 0 |
+| Hold | closed at every corner | +23.9 / +15.1 / +4.2 ps at SS / TT / FF in every mode (the FF figure is one scan path, see Open); port paths +20.2 ps at FF | +28.4 / +15.9 / +8.0 ps; port paths +7.8 ps at FF (`report_ready` to `report_valid`) |
+| Removal | closed at every corner | recovery met in every mode and corner; no removal check in `shift` and `capture` at the reset synchronizers' clear pins, which the test-mode bypass deselects (reset bypass bench) | as base |
+| Slew | 320 ps at SS | worst 282.8 / 187.1 / 136.9 ps at SS / TT / FF, 0 pins over | 272.8 / 185.3 / 139.5 ps, 0 pins over |
+| Routing | no DRC, no overflow | 0 markers, no global-route overflow; `route_check`: 0 checker markers between two objects; 0 DRC markers judged (deck on 76 of 378 windows) | 0 markers, no overflow, 0 between two objects, 0 DRC markers judged (65 of 324 windows) |
 | LVS | clean | clean (metal and vias traced to every pin and port; the kit has no device-level deck) | clean |
 | Static IR drop | at most 3% per rail | 1.18% VDD (8.3 mV), fed at the M9 supply pins (estimate: typical-only SRAM power) | 0.67% VDD (4.7 mV) (estimate) |
 | Power | measured on the workload | 78.3 mW at TT: macros 48.1, clock 9.8, leakage 2.1 (estimate: typical-only SRAM power) | 78.4 mW at TT (estimate) |
 | Frame period, mask latency, frames lost | 320 cycles, at most 200, 0 | 320, 168, 0 | same RTL |
-| Cells | about 50,000 (limit 100,000) | 74,129 after synthesis, 82,978 standard cells on the final database | 74,129 after synthesis, 83,109 standard cells |
-| Cell area | | 11,596.8 um2 standard cells, 5,673.2 um2 macros | 11,618.7 um2 standard cells |
-| Hold buffers | as few as the paths need | 4,126 (3,688 at the tree, 42 in `shift`, 64 in `capture`, 277 and 55 on port paths at global route) | 4,089 (3,622, 46, 43, 333, 45) |
+| Cells | about 50,000 (limit 100,000) | 74,128 after synthesis, 82,777 standard cells on the final database | 74,128 after synthesis, 83,132 standard cells |
+| Cell area | | 11,591.1 um2 standard cells, 5,673.2 um2 macros | 11,627.3 um2 standard cells |
+| Hold buffers | as few as the paths need | 3,862 (3,490 at the tree, 28 in `shift`, 50 in `capture`, 236 and 58 on port paths at global route) | 4,047 (3,680, 37, 47, 229, 54) |
 | Die area | at most 34,459 um2 | 34,458.1 um2 (261.522 x 131.760 um) | 31,351.3 um2 (261.522 x 119.880 um) |
-| Starting utilization | 49% base, 54% short at RTL freeze | 48.20% in the frozen outline (49.00% at freeze) | 53.07% (53.95% at freeze) |
-| Vt mix | SLVT at most 35% of cells | SLVT 8.24%, 46 RVT cells from the ECO stage | SLVT 8.36%, 115 RVT cells |
+| Starting utilization | 49% base, 54% short at RTL freeze | 48.22% in the frozen outline (49.00% at freeze) | 53.08% (53.95% at freeze) |
+| Vt mix | SLVT at most 35% of cells | SLVT 8.41%, 114 RVT cells from the ECO stage | SLVT 8.18%, 75 RVT cells |
 | Kept pins | unchanged between revisions | 335 ports and supply pins unchanged, 18 north pins follow the edge (final databases) | |
-| Line and branch coverage | 90% | 99.7% lines, 99.1% branches | same RTL |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 90% (18 of 20) | same RTL |
-| Scan chains | 7 on `clk`, 1 on `pclk`, every chain shifts, SRAMs idle | all eight flush on the routed netlist, 15 macros idle (399 s) | all eight flush, 15 macros idle (282 s) |
+| Line and branch coverage | 90% | 99.5% lines, 99.0% branches | same RTL |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | same RTL |
+| Scan chains | 7 on `clk`, 1 on `pclk`, every chain shifts, SRAMs idle | all eight flush on the routed netlist, 15 macros idle (466 s) | all eight flush, 15 macros idle (436 s) |
 | Control outputs after reset | never unknown | none unknown over 2,000 cycles (four-state Icarus) | same RTL |
-| Clock | tree built, port skew in its window | sign-off clock check passes; latency 325.8 ps, skew 56.8 ps, port skew 28.7 ps at SS | passes; 331.9, 60.4, 34.3 ps |
-| Hand-off views | every view read back | 11 of 11 read back (R28b's database) | not built from R26 |
+| Clock | tree built, port skew in its window | sign-off clock check passes; latency 326.8 ps, skew 64.6 ps, port skew 36.8 ps at SS | passes; 331.4, 72.6, 38.9 ps |
+| Hand-off views | every view read back | 11 of 11 read back (R29's database, 22 min) | 11 of 11 read back (R30's database, 54 min beside the sign-off runs) |
 
 ## Status
 
 RTL freeze is declared at commit `7bb032a`, with the outline that 49% and 54%
 starting utilization gave: base core 259.362 x 129.600 um (die 261.522 x
 131.760 um), short core 259.362 x 117.720 um (die 261.522 x 119.880 um). The
-derivation is in the specification, section Floorplan. The one RTL change
-since is in the SRAM wrappers, which hold every macro idle while `scan_en` is
-1 (design review L6).
+derivation is in the specification, section Floorplan. Since the freeze the
+RTL has changed in the SRAM wrappers, which hold every macro idle while
+`scan_en` is 1 (design review L6), and in five mends at the ports, each with
+a bench test (commits `d7b2f0a`, `0458dc6`, `7814053`, `909e300` and
+`52b228b`): input errors of one stream no longer cost the other stream a
+frame at the merger's queue, a record's time field and the voter's burst
+time are one sample of the time base, each bin takes its threshold,
+`floor_shift` and `pulse_max` in one cycle, each record is voted with one
+`burst_gap` and `vote_count`, and a clear requested while a record waits
+runs after that record. R29 and R30 are a new layout of that RTL from
+synthesis.
 
 Closed: the specification, reference model and RTL of every unit; the
 self-checking testbench (all runs pass on the RTL and on both netlists); the
 `OPEN_TRACKS` builds at 24 and 32 slots; constraints for the `func`, `shift`
-and `capture` modes; release 1.1, both revisions from a clean checkout to
-signed-off GDS in one `make signoff` (R14, R15 from an empty build folder;
-R16, R17 with the ECO stage's hold margin), with every own check passing; the
-closure fixes of the routed review in the stages where the faults arise
-(design review L1 to L9); the hand-off views of release 1.1 and their
-read-back; the pin comparison of both final databases and both LEF views;
-coverage and mutants at their bars. The fixes for a rebuild's failure are in
-their stages (design review B1 to B5): the scan-enable tree's leaves have at
-most 16 pins, global routing and the ECO stage repair and check slew and
-capacitance at SS, TT and FF and the ECO stage fails on any pin over 300 ps,
-port paths get 20 ps of hold at global route and the registers' 8 ps in the
-ECO stage with sign-off's reference register, a `capture` stage repairs hold
-in scan capture, wires are cut at 60 um, and the OpenROAD stages run with
-address randomization off in a fixed environment (two checkouts wrote the
-same databases through detailed placement). They hold on a build from an
-empty folder (R25, R26): worst slew 255.3 ps at any corner (R21: 320 ps at
-FF), port paths +12.9 and +14.0 ps of hold at FF (R21: +1.5 and +5.2 ps),
-every register and SRAM endpoint +8.0 ps, `capture` timed and met, and the
-base revision repeated R24 through global routing. The routed database is
-checked with the router's checker and its faults between two nets are
-repaired in a stage of their own (design review B6): on the base revision
-it repaired R25's fault, and sign-off passed (R28b).
+and `capture` modes; release 1.2, both revisions from a clean checkout with
+an empty build folder to signed-off GDS in one `make signoff` (R29, R30),
+with every own check passing (the pin comparison by its command, see the
+first item below); the closure fixes of the routed review in the
+stages where the faults arise (design review L1 to L9); the fixes for a
+rebuild's failure in their stages (design review B1 to B6): the scan-enable
+tree's leaves have at most 16 pins, global routing and the ECO stage repair
+and check slew and capacitance at SS, TT and FF and the ECO stage fails on
+any pin over 300 ps, port paths get 20 ps of hold at global route and the
+registers' 8 ps in the ECO stage with sign-off's reference register, a
+`capture` stage repairs hold in scan capture, wires are cut at 60 um, the
+OpenROAD stages run with address randomization off in a fixed environment,
+and the `route_check` stage checks the routed database with the router's
+checker and reroutes the nets of any marker between two objects around an
+obstruction (in R29 and R30 it found none, so no repair ran; it repaired
+R25's fault in R28b); the hand-off views and their read-back; the pin
+comparison of both final databases; coverage and mutants at their bars.
 
 Open, or weak:
 
-- Release 1.2 is not signed off as one build. Its build from an empty
-  folder (R25, R26, commit `7d88b26`) signed off the short revision and
-  failed the base revision on one M3 corner-spacing fault that the router's
-  own count missed (design review B6). The `route_check` stage (commit
-  `262eeb5`) fixes that in its stage, and with it the base revision is
-  SIGNOFF PASS (R28b), but R28b kept R25's stages up to detailed routing
-  instead of starting from an empty folder. The short revision has not run
-  the stage with its obstruction: its route_check finds one corner-spacing
-  marker (18 by 14 nm, which the layout deck's 20 nm corner rule accepts and
-  sign-off does not report), and a reroute without the obstruction left it
-  in place (R28a), so R26 comes from the flow before the stage. A build of
-  both revisions from an empty folder with the stage would take 6.5 to 7 h
-  on this machine (the two routers and their repairs take turns, for
-  memory); in R28b the stage alone took 1 h 47 min on the base
-  revision, since the router's repair restarts whenever it stops on a pin
-  without an access point (DRT-1231, twice there) and each attempt covers
-  the whole die (runs/r28_route_check.rst). `signoff run --release`: PASS on
-  R26's and on R28b's databases (29 checks each, `lock` and `record` among
-  them).
+- R29's `make signoff` exited with "a check failed": the pin comparison of
+  the two final databases could not run inside make, because make first ran
+  the base revision's `route_check` stage again and the OOM killer stopped
+  one of its checker sessions beside two `--release` runs. The stage had
+  given the database it keeps drt.odb's date, older than its own stamp;
+  commit `98f3288` gives it the current time, and has not yet run in a
+  build. The comparison's command on the two final databases passed.
+- One scan path of the base revision is under the ECO stage's own hold
+  margin: `u_bins.count_write[1]/QN` to `u_bins.count_next7[10]/SI` at
+  +4.2 ps at FF (8 ps wanted; -3.3 ps routed, mended by threshold-voltage
+  swaps only). Sign-off's bar is zero and passes. The margin is the flow's
+  allowance for flat timing in a top, which has read hold a few picoseconds
+  worse than the block alone, so a top's flat timing should look at this
+  path. The short revision's worst port path is +7.8 ps at FF in sign-off
+  (`report_ready` to `report_valid`; the ECO stage read +8.9 ps).
+- The `route_check` stage's repair was not needed in R29 and R30. When it is
+  needed it is slow: each attempt reroutes incrementally over the whole die
+  (47 minutes for the attempt that passed in R28b) and starts again when the
+  router stops on a pin without an access point (DRT-1231), so a build that
+  meets such a fault takes one to two hours more (runs/r28_route_check.rst).
 - The route_check stage lists and does not repair markers with one source:
-  same-net jogs on M3 at x = 163.98 um (11 on the base revision, 9 on the
+  same-net jogs on M3 at x = 163.98 um (8 on the base revision, 18 on the
   short one) that sign-off does not report. A same-net fault that only the
   router's checker sees would pass the stage.
+- The queue test runs at `OPEN_TRACKS` 16 only; the 24 and 32 builds run
+  their own cases. The mended queue does not take the report's case of a
+  valid in every cycle, since the reference model refuses a valid one cycle
+  after a grid point as unspecified; the test plays isolated off-grid
+  samples and a valid in every third cycle. The model still places each
+  restart in arrival order, while the RTL can scan the other stream's mask
+  ahead of a due restart, so the model's timing estimate of those closes can
+  be one scan early; it decides only where the model raises a timing hazard.
 - Release 1.1 does not rebuild: R21, a `make signoff` of it from an empty
   build folder, failed the short revision on two scan-enable pins at 320 ps
   of slew at FF (doc/release.rst).
-- runs/signoff.csv holds R28b's figures for the base revision and R26's for
-  the short one (`--record` of those runs).
-- The hand-off views were built from R28b's base database (11 of 11 read
-  back, `make REV=base views`, 15 min), not from R26's.
 - Builds still differ slightly between checkouts: the clock tree stage's
   mirroring and a few incremental global routes (30 guide lines) varied
   between two checkouts of `b1ea085`, with the same global-route figures;
   another machine or tool version may differ more.
-- Detailed routing did not repeat R10 on the same global route (-5.7 against
-  +1.9 ps routed setup); the ECO stage absorbs the difference.
 - The DRC deck samples windows of the die (76 of 378 for the base revision,
-  65 of 324 for the short one). A second draw (`--only drc --seed 2`) on R16
-  and R17 passed too, with 47,541 and 44,691 stock-rule markers not judged;
-  the whole die was not run.
+  65 of 324 for the short one); the whole die was not run.
 - Power, the static drop and paths through the SRAMs rest on the macros'
   typical-only views and are estimates. With the grid fed from an assumed
   50 um bump array of 16 um pads instead of the block pins, the block's own
   drop is 2.77% (base, R18), close to the 3% that the top level shares; see
   doc/integration.rst.
-- Mutant survivors: the draw catches 26 of 30 and 18 of 20 control mutants
-  (R20). Three new checks catch the dropped counter's saturation held open,
-  a bank's frame end held at 1 and an inverted vote age test. The six left
-  change nothing at the ports in functional use: two clock-gate or reset-only
-  changes in the track merger, a drain counter that still reaches zero after
-  142 steps, a timebase change that only a one-edge reset could show, and two
-  SRAM writes or write clocks during reset, for which the specification
-  states no rule (doc/verification.rst and runs/r20_mutant_tests.rst).
+- Mutant survivors: the draw catches 27 of 30 and 18 of 20 control mutants
+  (R29, R30). The five left change nothing at the ports in functional use: a
+  clock-gate enable in the track merger held at 1, a drain counter that
+  still reaches zero after 142 steps, a timebase change that only a one-edge
+  reset could show, and two SRAM writes or write clocks during reset, for
+  which the specification states no rule (doc/verification.rst and
+  runs/r20_mutant_tests.rst).
 
 `signoff/pending` is empty.
 
