@@ -22,10 +22,10 @@ R30, 4 h 49 min) gave:
      - ``signoff run --release``
    * - ``base``
      - R29: SIGNOFF PASS, 28 checks pass (``lock`` among them)
-     - not finished
+     - started after the build, not finished when the session ended
    * - ``short``
      - R30: SIGNOFF PASS, 28 checks pass (``lock`` among them)
-     - not finished
+     - started after the build, not finished when the session ended
 
 Setup is +7.7 and +7.4 ps at SS, hold at FF +4.2 and +7.8 ps, worst slew
 282.8 ps at SS, and the ``route_check`` stage found no checker marker between

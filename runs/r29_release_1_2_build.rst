@@ -16,10 +16,10 @@ with the ``route_check`` stage).
      - ``signoff run --release``
    * - base (R29)
      - SIGNOFF PASS: 28 checks pass (``lock`` among them)
-     - not finished
+     - started after the build, not finished when the session ended
    * - short (R30)
      - SIGNOFF PASS: 28 checks pass (``lock`` among them)
-     - not finished
+     - started after the build, not finished when the session ended
 
 The RTL mends
 -------------

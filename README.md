@@ -24,14 +24,14 @@ The table gives R29 (base) and R30 (short): one `make signoff
 SIGNOFF_ARGS=--record` of commit `3ef166b` from a clean checkout with an
 empty build folder, both revisions side by side from synthesis in the frozen
 outline (4 h 49 min). Both are SIGNOFF PASS with 28 checks, and `signoff run
---release` on each database is not finished when this README was written (both runs were started after R29 and R30). Every own check of the run passed
+--release` was started on each database after the build, with its own --out, and had not finished when the session ended (every check it had judged by then passed), so it is not recorded. Every own check of the run passed
 except the pin comparison of the two final databases inside make: make first ran the base revision's `route_check` stage again (a date fault of the stage, fixed in commit `98f3288`), beside two `--release` runs, the OOM killer stopped one of its checker sessions, and the make target failed; the comparison, run by its command on the same two final databases, passed (335 ports and supply pins unchanged). Later commits change documents, run records, the model's unit-test list
 and the date that `route_check` gives a database it keeps (`98f3288`). The record is
 [runs/r29_release_1_2_build.rst](runs/r29_release_1_2_build.rst).
 
 | Target | Specification | Base (R29) | Short (R30) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks pass (`lock` among them); `--release`: not finished | PASS, 28 checks pass (`lock` among them); `--release`: not finished |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks pass (`lock` among them); `--release`: started, not finished | PASS, 28 checks pass (`lock` among them); `--release`: started, not finished |
 | Core clock | 1.0 GHz at SS 0.63 V 100 C | setup WNS +7.7 ps at SS in `func`, +848.2 ps in `shift` and `capture`, TNS 0 | +7.4 ps in `func`, +866.7 ps in `shift` and `capture`, TNS 0 |
 | Hold | closed at every corner | +23.9 / +15.1 / +4.2 ps at SS / TT / FF in every mode (the FF figure is one scan path, see Open); port paths +20.2 ps at FF | +28.4 / +15.9 / +8.0 ps; port paths +7.8 ps at FF (`report_ready` to `report_valid`) |
 | Removal | closed at every corner | recovery met in every mode and corner; no removal check in `shift` and `capture` at the reset synchronizers' clear pins, which the test-mode bypass deselects (reset bypass bench) | as base |
@@ -95,6 +95,9 @@ comparison of both final databases; coverage and mutants at their bars.
 
 Open, or weak:
 
+- `signoff run --release` on R29's and R30's databases has not finished: both
+  runs were started after the build and were still running when the session
+  ended, with every check judged by then passing.
 - R29's `make signoff` exited with "a check failed": the pin comparison of
   the two final databases could not run inside make, because make first ran
   the base revision's `route_check` stage again and the OOM killer stopped
