@@ -160,8 +160,14 @@ Masks
 
 One mask per completed frame of each stream, about every 320 cycles per
 stream, at most 200 cycles after the frame's last sample when the other
-stream's frame is not in the transform. ``mask_valid`` is high for exactly one
-cycle. ``mask_bits`` and ``mask_stream`` hold their value until the next mask.
+stream's frame is not in the transform. Counting a stream's samples from its
+last restart as ``k = 0, 1, ...``, frame ``m`` holds samples ``64m`` to
+``64m+127``. When the transform is free, the frame's mask comes exactly 288
+cycles after sample ``64m+103`` was on the pins, which is 166 to 170 cycles
+after its last sample, since the read of the frame is timed from that sample;
+a frame that waits for the other stream, or for a restart marker, comes later
+and never earlier. ``mask_valid`` is high for exactly one cycle.
+``mask_bits`` and ``mask_stream`` hold their value until the next mask.
 There is no backpressure.
 
 Reports

@@ -682,8 +682,8 @@ mask at the east pins, when the other stream's frame is not in the transform.
      - Cycles
    * - Input register and buffer write
      - 2
-   * - Wait until the last word is read (jitter margin and start rule)
-     - 6
+   * - Wait until the last word is read (start rule)
+     - 8 on the nominal grid, 6 to 10 with jitter
    * - SRAM read, odd-sample hold, slot register and window multiply
      - 7
    * - Transform drain after the last input
@@ -692,13 +692,21 @@ mask at the east pins, when the other stream's frame is not in the transform.
      - 15
    * - Energy, floor compare, mask assembly and output register
      - 9
-   * - Total, nominal grid
-     - 166
+   * - Total
+     - 168 on the nominal grid, 166 to 170 with jitter
    * - Margin
-     - 34
+     - 32 on the nominal grid, 30 at the earliest last sample
 
-The workload run of the testbench measures 168 cycles, since the start rule's
-wait depends on where the last samples fall within their jitter window.
+The read and every step after it are timed from the request, not from the
+last sample. A frame that finds the transform free is granted in the cycle of
+its request, the cycle in which sample ``64m+103`` is written, so its mask
+leaves exactly 288 cycles after that sample was at the pins: 2 cycles to the
+write, 2 to the first read, 126 to the last read and the 158 cycles of the last
+four steps of the table. The latency from the last sample is 288 less the 118
+to 122 cycles between samples ``64m+103`` and ``64m+127`` at the pins. A
+restart marker that is ready in the request cycle takes the free slot first
+and delays the grant by one cycle. The workload run of the testbench measures
+a worst latency of 168 cycles (the bench check of R29's sign-off run).
 
 A frame that waited for the other stream is late by up to 128 cycles more.
 The testbench measures the bound on frames that did not wait.

@@ -99,6 +99,11 @@ Checks in every run
    * - Mask latency
      - at most 200 cycles from the frame's last sample at the pins to its mask,
        328 for a frame that waited for the other stream
+   * - Frame schedule
+     - no mask earlier than 288 cycles after its frame's sample ``64m+103``
+       at the pins, and exactly 288 for a frame that did not wait and was
+       requested more than 400 cycles after every input error of both
+       streams (*DFS detector specification*, section Latency budget)
    * - Transform order
      - when both streams request in the same cycle, stream 0's mask comes first
    * - Reports
@@ -141,6 +146,17 @@ compares both with ``counts.hex``, so a disagreement about framing between the
 model and the specification also fails. A frame counts as having waited when
 the other stream's frame requested the transform less than 130 cycles before
 it, or in the same cycle for stream 1.
+
+The frame schedule check takes the cycle of each frame's sample ``64m+103``
+from the same framing. Near an input error a ready restart marker can take the
+slot of the request cycle and delay the grant, so a frame requested within 400
+cycles of an input error of either stream is held to the lower bound only.
+Each case's summary line gives the number of masks held to the exact figure.
+With the overlap buffer's request taken one sample early (its compare at
+sample count 38 instead of 39) every one of the twelve runs fails at its first
+mask, 281 to 283 cycles after sample ``64m+103``; taken one sample late (40),
+the workload and jitter runs fail at their first mask with 293 cycles (bench
+builds of the working tree with that one line changed, not kept).
 
 Runs
 ----

@@ -35,6 +35,16 @@ localparam bit [31:0] ID_VALUE = 32'h0DF5_0100;
 // Interface bounds
 localparam int MASK_LATENCY_LIMIT = 200;
 localparam int WAITED_LATENCY_LIMIT = 200 + 128;
+// Frame schedule (DFS detector specification, sections Frame schedule and start rule, and Latency budget): sample
+// 64m+103 is at the pins in cycle c, in the input register in c+1 and written in c+2, where the stream requests;
+// a free transform grants in that cycle, the first word is read two cycles later and the last at c+130, and the
+// mask leaves 158 cycles after that. No mask may come earlier, and a frame that finds the transform free and no
+// restart marker about comes exactly then.
+localparam int SCHEDULE_DELAY = 288;
+// A restart marker takes a free slot ahead of a request that comes while it is ready, and it can wait behind a
+// waiting frame and a granted one (about 260 cycles), so a frame requested this soon after an input error of
+// either stream is held to the lower bound only
+localparam int MARKER_WINDOW = 400;
 localparam int READY_EARLIEST = 256;
 localparam int READY_LATEST = 3000;
 localparam int APB_WAIT_LIMIT = 200;
@@ -398,6 +408,7 @@ longint unsigned mask_last [2];
 realtime mask_times [2][$];
 int worst_latency = 0;
 int waited_frames = 0;
+int exact_frames = 0;
 int collisions = 0;
 int collisions_checked = 0;
 longint unsigned last_activity = 0;
@@ -414,9 +425,14 @@ int errors_seen [2];
 longint busy_until = 0;
 longint last_request [2];
 bit pending_waited [2];
+longint pending_request [2];
+bit pending_exact [2];
+longint error_cycle [2];
 int pending_partner [2];
 longint frame_last [2][$];
 bit frame_waited [2][$];
+longint frame_request_at [2][$];
+bit frame_exact [2][$];
 int frame_partner [2][$];
 
 // Output rule state
@@ -451,6 +467,9 @@ task automatic clear_frames();
         last_request[s] = -1000;
         frame_last[s].delete();
         frame_waited[s].delete();
+        frame_request_at[s].delete();
+        frame_exact[s].delete();
+        error_cycle[s] = -1000000;
         frame_partner[s].delete();
     end
     busy_until = 0;
@@ -470,6 +489,7 @@ task automatic clear_play();
     record_cycles.delete();
     worst_latency = 0;
     waited_frames = 0;
+    exact_frames = 0;
     collisions = 0;
     collisions_checked = 0;
     check_next = 0;
@@ -495,6 +515,8 @@ task automatic frame_request(input int s, input longint c);
     longint start = c > busy_until ? c : busy_until;
     busy_until = start + 128;
     pending_waited[s] = waited;
+    pending_request[s] = c;
+    pending_exact[s] = !waited && c - error_cycle[0] > MARKER_WINDOW && c - error_cycle[1] > MARKER_WINDOW;
     pending_partner[s] = -1;
     if (s == 1 && last_request[0] == c) begin
         pending_partner[1] = frames_done[0];
@@ -509,13 +531,16 @@ task automatic sample_taken(input int s, input int k, input longint c);
     if (k >= 127 && (k - 127) % 64 == 0) begin
         frame_last[s].push_back(c);
         frame_waited[s].push_back(pending_waited[s]);
+        frame_request_at[s].push_back(pending_request[s]);
+        frame_exact[s].push_back(pending_exact[s]);
         frame_partner[s].push_back(pending_partner[s]);
         frames_done[s]++;
     end
 endtask
 
-task automatic input_error(input int s);
+task automatic input_error(input int s, input longint c);
     grid_running[s] = 1'b0;
+    error_cycle[s] = c;
     errors_seen[s]++;
     pending_partner[s] = -1;
     if (s == 0)
@@ -537,10 +562,10 @@ task automatic track_samples(input bit [1:0] valid, input longint c);
                 grid_count[s]++;
                 sample_taken(s, grid_count[s], c);
             end else begin
-                input_error(s);
+                input_error(s, c);
             end
         end else if (c == grid_point[s] + 6) begin
-            input_error(s);
+            input_error(s, c);
         end
     end
 endtask
@@ -644,12 +669,23 @@ task automatic take_mask(input int s, input bit [127:0] bits, input longint unsi
         end else begin
             longint last = frame_last[s].pop_front();
             bit waited = frame_waited[s].pop_front();
+            longint requested = frame_request_at[s].pop_front();
+            bit exact = frame_exact[s].pop_front();
+            longint delay = longint'(c) - requested;
             int partner = frame_partner[s].pop_front();
             int latency = int'(longint'(c) - last);
             int limit = waited ? WAITED_LATENCY_LIMIT : MASK_LATENCY_LIMIT;
             if (latency > limit)
                 fail($sformatf("stream %0d mask %0d came %0d cycles after its last sample, the bound is %0d%s",
                                s, n, latency, limit, waited ? " for a frame that waited" : ""));
+            if (delay < SCHEDULE_DELAY)
+                fail($sformatf("stream %0d mask %0d came %0d cycles after its frame's sample 64m+103 at the pins, the frame schedule allows no fewer than %0d",
+                               s, n, delay, SCHEDULE_DELAY));
+            else if (exact && delay != SCHEDULE_DELAY)
+                fail($sformatf("stream %0d mask %0d came %0d cycles after its frame's sample 64m+103 at the pins, a frame that found the transform free comes after exactly %0d",
+                               s, n, delay, SCHEDULE_DELAY));
+            if (exact)
+                exact_frames++;
             if (waited)
                 waited_frames++;
             else if (latency > worst_latency)
@@ -1243,8 +1279,8 @@ task automatic finish_case(input int log_compare = 64);
 
     check_log_order(log_compare, overruns);
 
-    $display("%s: masks %0d + %0d, records %0d, worst latency %0d cycles, %0d frames waited, %0d same-cycle requests",
-             case_name, mask_count[0], mask_count[1], reported, worst_latency, waited_frames, collisions);
+    $display("%s: masks %0d + %0d, records %0d, worst latency %0d cycles, %0d frames waited, %0d same-cycle requests, %0d masks on the exact schedule",
+             case_name, mask_count[0], mask_count[1], reported, worst_latency, waited_frames, collisions, exact_frames);
 endtask
 
 // Standard sequence of a case
