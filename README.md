@@ -25,8 +25,10 @@ SIGNOFF_ARGS=--record` of commit `3ef166b` from a clean checkout with an
 empty build folder, both revisions side by side from synthesis in the frozen
 outline (4 h 49 min). Both are SIGNOFF PASS with 28 checks, and `signoff run
 --release` was started on each database after the build, with its own --out, and had not finished when the session ended (every check it had judged by then passed), so it is not recorded. Every own check of the run passed
-except the pin comparison of the two final databases inside make: make first ran the base revision's `route_check` stage again (a date fault of the stage, fixed in commit `98f3288`), beside two `--release` runs, the OOM killer stopped one of its checker sessions, and the make target failed; the comparison, run by its command on the same two final databases, passed (335 ports and supply pins unchanged). Later commits change documents, run records, the model's unit-test list
-and the date that `route_check` gives a database it keeps (`98f3288`). The record is
+except the pin comparison of the two final databases inside make: make first ran the base revision's `route_check` stage again (a date fault of the stage, fixed in commit `98f3288`), beside two `--release` runs, the OOM killer stopped one of its checker sessions, and the make target failed; the comparison, run by its command on the same two final databases, passed (335 ports and supply pins unchanged). Later commits change documents, run records, the model's unit-test list,
+the date that `route_check` gives a database it keeps (`98f3288`) and the
+bench, which checks every mask against the frame schedule (`5a179d5`); the
+RTL, constraints and flow settings of R29 and R30 are unchanged. The record is
 [runs/r29_release_1_2_build.rst](runs/r29_release_1_2_build.rst).
 
 | Target | Specification | Base (R29) | Short (R30) |
@@ -72,8 +74,22 @@ time are one sample of the time base, each bin takes its threshold,
 runs after that record. R29 and R30 are a new layout of that RTL from
 synthesis.
 
+Since R29 and R30 the bench also holds every mask to the frame schedule of
+the specification (section Latency budget): no mask earlier than 288 cycles
+after its frame's sample `64m+103` at the pins, and exactly 288 for a frame
+that found the transform free (commit `5a179d5`). With the overlap buffer's
+request taken one sample early, all twelve runs fail at their first mask
+(doc/verification.rst). On `5a179d5` the local CI run passed in
+7 min 31 s, and in it `signoff run --only lock,design,bench,coverage,mutants`
+passed with the figures of the table (320 cycles, 168, 0 lost; 99.5% lines,
+99.0% branches; mutants 27 of 30 and 18 of 20, the same five survivors). Its
+gate-level runs on the synthesized netlist of that CI run pass all twelve
+runs from four starts each; the final netlists were not run with the new
+check, since R29's and R30's databases are no longer on the machine.
+
 Closed: the specification, reference model and RTL of every unit; the
-self-checking testbench (all runs pass on the RTL and on both netlists); the
+self-checking testbench (all runs pass on the RTL and the synthesized
+netlist; on R29's and R30's final netlists before the frame schedule check); the
 `OPEN_TRACKS` builds at 24 and 32 slots; constraints for the `func`, `shift`
 and `capture` modes; release 1.2, both revisions from a clean checkout with
 an empty build folder to signed-off GDS in one `make signoff` (R29, R30),
@@ -98,6 +114,13 @@ Open, or weak:
 - `signoff run --release` on R29's and R30's databases has not finished: both
   runs were started after the build and were still running when the session
   ended, with every check judged by then passing.
+- The bench's frame schedule check (`5a179d5`) has not run on a final
+  netlist: R29's and R30's final netlists passed every run before the check
+  was added; those runs wait for the next build. The exact 288-cycle figure
+  is not asked of a frame requested within 400 cycles of an input error of
+  either stream, since a ready restart marker can delay its grant; such a
+  frame is held to the lower bound only (reset_min holds 14 masks to the
+  exact figure, the other runs 22 to 1,689, in the bench runs of `5a179d5`).
 - R29's `make signoff` exited with "a check failed": the pin comparison of
   the two final databases could not run inside make, because make first ran
   the base revision's `route_check` stage again and the OOM killer stopped
