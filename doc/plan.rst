@@ -704,11 +704,13 @@ leaves exactly 288 cycles after that sample was at the pins: 2 cycles to the
 write, 2 to the first read, 126 to the last read and the 158 cycles of the last
 four steps of the table. The latency from the last sample is 288 less the 118
 to 122 cycles between samples ``64m+103`` and ``64m+127`` at the pins. A
-restart marker that is ready in the request cycle takes the free slot first
-and delays the grant by one cycle. The workload run of the testbench measures
-a worst latency of 168 cycles (the bench check of R29's sign-off run).
+restart marker that is ready in the request cycle is sent first, in the first
+slot after the previous frame's last slot, and the grant follows in the next
+cycle, so the frame is 1 to 5 cycles late. The workload run of the testbench
+measures a worst latency of 168 cycles (the bench check of R29's sign-off run).
 
-A frame that waited for the other stream is late by up to 128 cycles more.
+A frame that waited for the other stream is late by up to 128 cycles more, and
+by up to 133 when a restart marker is sent before its grant.
 The testbench measures the bound on frames that did not wait.
 
 Memories

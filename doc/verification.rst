@@ -148,9 +148,10 @@ the other stream's frame requested the transform less than 130 cycles before
 it, or in the same cycle for stream 1.
 
 The frame schedule check takes the cycle of each frame's sample ``64m+103``
-from the same framing. Near an input error a ready restart marker can take the
-slot of the request cycle and delay the grant, so a frame requested within 400
-cycles of an input error of either stream is held to the lower bound only.
+from the same framing. Near an input error a ready restart marker can delay
+the grant (DFS detector specification, section Latency budget), so a frame
+requested within 400 cycles of an input error of either stream is held to the
+lower bound only.
 Each case's summary line gives the number of masks held to the exact figure.
 With the overlap buffer's request taken one sample early (its compare at
 sample count 38 instead of 39) every one of the twelve runs fails at its first
